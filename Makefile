@@ -115,4 +115,6 @@ ci:
 	$(MAKE) --no-print-directory ci-place && \
 	$(MAKE) --no-print-directory check-floorplan-bad && \
 	echo "ci: passed in $$(( $$(date +%s) - start )) s"
--include flow/route.mk
+include flow/route.mk
+include flow/signoff.mk
+-include tests/sim.mk

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/plane_compressor.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/flow/7_eco.odb"
+gds = "build/flow/7_eco.gds"
 
 [[mode]]
 name = "func"
@@ -106,8 +106,13 @@ reason = "no register has a writable bit there: BASE and SIZE drop bits 4 to 0, 
 
 # Feed points for the IR drop
 # The parent's bumps are modelled as the M9 strap points under a 16 um pad at a
-# 50 um pitch on each rail. Their coordinates come from the grid in
-# flow/pdn.tcl and go here once it is fixed, as sources.VDD and sources.VSS.
-# Until then the analysis feeds each rail over its top straps.
+# 50 um pitch on each rail. make power-sources writes them from the grid.
+# Feed points, written by scripts/power_sources.py from the grid; do not edit
+# Bumps of each rail at a 50 um pitch, VDD from (25, 25) um
+# and VSS half a pitch east of it. Each 16 um pad feeds the M9
+# straps of its rail that pass under it, at its centre and 6 um either side.
 [power]
 mode = "func"
+sources.VDD = [["M9", 27.98, 19.0], ["M9", 27.98, 25.0], ["M9", 27.98, 31.0], ["M9", 17.18, 19.0], ["M9", 17.18, 25.0], ["M9", 17.18, 31.0], ["M9", 81.98, 19.0], ["M9", 81.98, 25.0], ["M9", 81.98, 31.0], ["M9", 71.18, 19.0], ["M9", 71.18, 25.0], ["M9", 71.18, 31.0], ["M9", 125.18, 19.0], ["M9", 125.18, 25.0], ["M9", 125.18, 31.0], ["M9", 171.08, 19.0], ["M9", 171.08, 25.0], ["M9", 171.08, 31.0], ["M9", 27.98, 69.0], ["M9", 27.98, 75.0], ["M9", 27.98, 81.0], ["M9", 17.18, 69.0], ["M9", 17.18, 75.0], ["M9", 17.18, 81.0], ["M9", 81.98, 69.0], ["M9", 81.98, 75.0], ["M9", 81.98, 81.0], ["M9", 71.18, 69.0], ["M9", 71.18, 75.0], ["M9", 71.18, 81.0], ["M9", 125.18, 69.0], ["M9", 125.18, 75.0], ["M9", 125.18, 81.0], ["M9", 171.08, 69.0], ["M9", 171.08, 75.0], ["M9", 171.08, 81.0], ["M9", 27.98, 119.0], ["M9", 27.98, 125.0], ["M9", 27.98, 131.0], ["M9", 17.18, 119.0], ["M9", 17.18, 125.0], ["M9", 17.18, 131.0], ["M9", 81.98, 119.0], ["M9", 81.98, 125.0], ["M9", 81.98, 131.0], ["M9", 71.18, 119.0], ["M9", 71.18, 125.0], ["M9", 71.18, 131.0], ["M9", 125.18, 119.0], ["M9", 125.18, 125.0], ["M9", 125.18, 131.0], ["M9", 171.08, 119.0], ["M9", 171.08, 125.0], ["M9", 171.08, 131.0]]
+sources.VSS = [["M9", 57.78, 19.0], ["M9", 57.78, 25.0], ["M9", 57.78, 31.0], ["M9", 46.98, 19.0], ["M9", 46.98, 25.0], ["M9", 46.98, 31.0], ["M9", 100.98, 19.0], ["M9", 100.98, 25.0], ["M9", 100.98, 31.0], ["M9", 154.98, 19.0], ["M9", 154.98, 25.0], ["M9", 154.98, 31.0], ["M9", 144.18, 19.0], ["M9", 144.18, 25.0], ["M9", 144.18, 31.0], ["M9", 57.78, 69.0], ["M9", 57.78, 75.0], ["M9", 57.78, 81.0], ["M9", 46.98, 69.0], ["M9", 46.98, 75.0], ["M9", 46.98, 81.0], ["M9", 100.98, 69.0], ["M9", 100.98, 75.0], ["M9", 100.98, 81.0], ["M9", 154.98, 69.0], ["M9", 154.98, 75.0], ["M9", 154.98, 81.0], ["M9", 144.18, 69.0], ["M9", 144.18, 75.0], ["M9", 144.18, 81.0], ["M9", 57.78, 119.0], ["M9", 57.78, 125.0], ["M9", 57.78, 131.0], ["M9", 46.98, 119.0], ["M9", 46.98, 125.0], ["M9", 46.98, 131.0], ["M9", 100.98, 119.0], ["M9", 100.98, 125.0], ["M9", 100.98, 131.0], ["M9", 154.98, 119.0], ["M9", 154.98, 125.0], ["M9", 154.98, 131.0], ["M9", 144.18, 119.0], ["M9", 144.18, 125.0], ["M9", 144.18, 131.0]]
+# End of feed points

@@ -1,0 +1,58 @@
+# Sign-off
+
+FINAL_STAGE = 7_eco
+FINAL_ODB = $(ROUTE_BUILD)/$(FINAL_STAGE).odb
+FINAL_NETLIST = $(ROUTE_BUILD)/$(FINAL_STAGE).v
+SIGNOFF_THREADS = 8
+SIGNOFF_OUT = build/signoff/$(DESIGN)
+SIGNOFF_SUMMARY = build/signoff_summary.txt
+
+.PHONY: signoff signoff-build signoff-run signoff-scripts power-sources check-power-sources
+
+# Build everything from the sources to the final GDS
+signoff-build:
+	$(MAKE) --no-print-directory macros synth check-withdrawn
+	$(MAKE) --no-print-directory place check-floorplan
+	$(MAKE) --no-print-directory $(ROUTE_BUILD)/$(FINAL_STAGE).gds
+
+# The whole sign-off command, both modes, every corner
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)
+
+# The project's own checks on the final views
+# Each runs even when one before it fails, and the summary lists every result.
+SIGNOFF_SCRIPTS = signoff-run \
+	"check-withdrawn-layout WITHDRAWN_LAYOUT='$(FLOW_BUILD)/3_place.odb $(ROUTE_BUILD)/5_2_route.odb $(FINAL_ODB) $(FINAL_NETLIST)'" \
+	"check-slvt SLVT_NETLIST=$(FINAL_NETLIST)" \
+	"clock-report CLOCK_REPORT_ODB=$(FINAL_ODB)" \
+	check-power-sources \
+	"scan-sim SCAN_NETLIST=$(FINAL_NETLIST)" \
+	scan-sim-bad \
+	"xprop-sim XPROP_NETLIST=$(SYNTH_NETLIST)" \
+	"xprop-sim XPROP_NETLIST=$(FINAL_NETLIST)" \
+	xprop-sim-bad check-slvt-bad check-floorplan-bad
+
+signoff-scripts:
+	@mkdir -p build
+	@: > $(SIGNOFF_SUMMARY)
+	@for step in $(SIGNOFF_SCRIPTS); do \
+	  echo "signoff: make $$step"; \
+	  if eval $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; fi; \
+	  echo "$$result make $$step" >> $(SIGNOFF_SUMMARY); \
+	done
+	@echo "signoff: summary in $(SIGNOFF_SUMMARY)"; cat $(SIGNOFF_SUMMARY)
+	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+
+signoff:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff-build && $(MAKE) --no-print-directory signoff-scripts; \
+	status=$$?; echo "signoff: finished in $$(( $$(date +%s) - start )) s with status $$status"; exit $$status
+
+# Feed points at the bump sites, from the grid of the floorplan
+POWER_SOURCES = PYTHONPATH= openroad -no_splash -exit -python scripts/power_sources.py --config $(SIGNOFF_CONFIG)
+
+power-sources: $(FLOW_BUILD)/2_4_pdn.odb
+	$(POWER_SOURCES) $<
+
+check-power-sources: $(FLOW_BUILD)/2_4_pdn.odb
+	$(POWER_SOURCES) --check $<
