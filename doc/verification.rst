@@ -313,10 +313,47 @@ from ``BASE``, and the armed CLEAR leaving BUSY at 0. Each run stopped with
 the new check's own ``BENCH FAIL`` line, and the copy passed with no wrong
 expectation selected.
 
+Coverage
+--------
+
+Sign-off measures line and branch coverage of the RTL over the ten runs
+together, and counts every instance of a module once. You get the figures
+with:
+
+.. code-block:: sh
+
+   signoff run signoff/plane_compressor.toml --only coverage -j 4 --out build/signoff_coverage
+
+Each figure must reach 90%. The file ``coverage/uncovered.txt`` in the output
+folder lists every line and branch that no run reached. With the current RTL
+and bench it is empty, so no exclusion is needed. The same figures came from
+``--only lock,design,bench,coverage,mutants``, in which every check passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Measure
+     - Covered
+     - Figure
+   * - Lines
+     - 403 of 403
+     - 100%
+   * - Branches
+     - 168 of 168
+     - 100%
+
+Verilator counts both arms of some ``?:`` selects on every evaluation, so
+their branch figures show nothing (``pc_capture.sv`` line 55,
+``pc_packer.sv`` line 64, ``pc_ram_ports.sv`` lines 41 and 47). Their selects
+were checked instead in a toggle-coverage build of the ``same_bin``,
+``workload``, ``clear`` and ``stalls`` runs, where ``item_match[0]``,
+``first_load`` and ``walk`` each rose and fell.
+
 Not tested
 ----------
 
-- Coverage was not run. Sign-off's ``mutants`` check passed with 49 of 50
+- Sign-off's ``mutants`` check passed with 49 of 50
   mutants caught, after it set aside and redrew one that only changes a clock
   gate's enable. The long run of ``lengths`` catches ``count_items[18]`` stuck
   at 0. The sweep over the end of the walk in ``clear`` catches the walk flag
