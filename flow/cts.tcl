@@ -63,6 +63,9 @@ while {[llength $pending]} {
       continue
     }
     set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL"} {
+      continue
+    }
     lappend tree_nets [list [$output getNet] [$inst getName]/Y $output]
     lappend pending [$output getNet]
   }
@@ -370,6 +373,39 @@ foreach corner {slow fast} {
 }
 report_clock_skew -setup
 report_clock_skew -hold
+
+# Keep repair off the clock tree
+# Setup repair would otherwise swap tree buffers to SLVT. Every buffer and
+# dummy load between a clock port and the registers is marked. The gates are
+# left free, since a marked gate stops the buffering of its enable, and the
+# settings bar every other gate cell anyway.
+set tree_cells {}
+set pending [list $clock_net [[$block findBTerm hclk] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set register [expr {[$master isSequential] && ![string match ICG* [$master getName]]}]
+    if {![$iterm isInputSignal] || [$master isBlock] || $register || [dict exists $tree_cells [$inst getName]]} {
+      continue
+    }
+    dict set tree_cells [$inst getName] $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+set marked 0
+foreach inst [dict values $tree_cells] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr marked
+  }
+}
+puts "cts: $marked clock tree cells kept from repair"
 
 # Repair setup
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) \

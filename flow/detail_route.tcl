@@ -17,11 +17,11 @@ if {![grt::have_routes]} {
 }
 set block [ord::get_db_block]
 set reports $::env(ROUTE_BUILD)/reports
-lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
 
 # Route
-detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CTS_CLOCK_LAYERS)
+detailed_route -output_drc $reports/5_2_route_drc.rpt \
+  -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
 # Count the nets left without wires

@@ -154,9 +154,8 @@ puts "eco: [dict size $touched] nets changed, $cleared of them lose their wires"
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
-lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
-detailed_route -output_drc $reports/7_eco_drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+detailed_route -output_drc $reports/7_eco_drc.rpt \
+  -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
 # Fill again and write the views before extraction

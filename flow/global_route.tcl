@@ -38,15 +38,14 @@ foreach corner {slow fast} {
     [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
 }
 
-# Repair slew, capacitance, setup and hold on the routes
-# SLVT is barred, so that the share stays as the tree stage left it.
+# Repair slew, capacitance and setup on the routes
+# SLVT is barred, so that the share stays as the tree stage left it. Hold is
+# left to the ECO on the extracted wires, because the reroute after a hold
+# repair here moved clock nets and made hold worse than before the repair.
 set_dont_use [get_lib_cells $::env(SLVT_CELLS)]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) \
   -max_passes $::env(REPAIR_MAX_PASSES) -verbose
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose} message]} {
-  puts "groute: hold repair stopped: $message"
-}
 
 # Legalize and route the nets that moved
 global_route -start_incremental

@@ -67,8 +67,9 @@ clock-report:
 	CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB) $(ROUTE_RUN) scripts/clock_report.tcl
 
 # SLVT share of the final netlist, and of a netlist over the limit
+# The netlist is no prerequisite, so that naming another one never rebuilds it.
 SLVT_NETLIST ?= $(ROUTE_BUILD)/6_final.v
-check-slvt: $(SLVT_NETLIST)
+check-slvt:
 	python3 scripts/slvt_share.py --max-percent $(SLVT_MAX_PCT) $(SLVT_NETLIST)
 
 check-slvt-bad:

@@ -108,9 +108,64 @@ proc serpentine {insts band} {
   return $ordered
 }
 
-# Split the clk flops into seven chains and keep hclk as the eighth
+# Find the clock gate above a flop, or none
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Order the clk flops gate by gate
+# A shift path between two gated groups crosses the unshared part of their
+# clock paths and needs hold buffers, so each group is threaded whole. The
+# groups follow each other by the serpentine position of their centres.
+proc gate_ordered {insts band} {
+  set groups {}
+  foreach inst $insts {
+    dict lappend groups [clock_gate_of $inst] $inst
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $members]}]
+    set row [expr {($sum_y / [llength $members]) / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$centre_x : $centre_x}] $gate]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[serpentine [dict get $groups [lindex $entry 2]] $band]
+  }
+  puts "scan: [dict size $groups] clock groups threaded one after another"
+  return $ordered
+}
 set band [expr {round($::env(SCAN_BAND) * $dbu)}]
-set clk_flops [serpentine [dict get $flops clk] $band]
+set clk_flops [gate_ordered [dict get $flops clk] $band]
+
+# Split the clk flops into seven chains and keep hclk as the eighth
 set clk_chains [expr {$::env(SCAN_CHAINS) - 1}]
 set chains {}
 set total [llength $clk_flops]
@@ -119,7 +174,7 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set last [expr {($chain + 1) * $total / $clk_chains - 1}]
   lappend chains [list clk [lrange $clk_flops $first $last]]
 }
-lappend chains [list hclk [serpentine [dict get $flops hclk] $band]]
+lappend chains [list hclk [gate_ordered [dict get $flops hclk] $band]]
 
 # Move a safe flop to the end of a chain that would end on a crossing
 set fixed_chains {}

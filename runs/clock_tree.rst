@@ -1,0 +1,198 @@
+Clock tree
+==========
+
+These runs built the clock tree on the placed database of the RTL that is
+still being revised for timing (``build/flow/3_place.odb`` of the first
+placement, 65,569 cells, worst setup slack -462 ps before the tree). Each
+ran on a copy in ``build/flow_route/`` with 8 threads::
+
+   make cts ROUTE_BUILD=build/flow_route
+   make clock-report ROUTE_BUILD=build/flow_route CLOCK_REPORT_ODB=build/flow_route/4_cts.odb
+
+The tree is built by ``clock_tree_synthesis`` from the ``clk`` pin at the
+centre of the south edge, with ``BUFx12f_ASAP7_75t_L`` alone and clock wires
+estimated on M5. The ``clk`` tree has 1,023 buffers and 40 gates, and
+``hclk`` has its own tree of 31 buffers and 2 gates at the AHB slave. The tree
+builder took 15 to 18 s. The stage took 661 to 856 s in all, most of it in
+setup and hold repair.
+
+Clock wires read as ideal
+-------------------------
+
+The first timing after the tree gave a mean register arrival of 203 ps at
+the slow corner, against 318 ps on the same database read again.
+``report_net`` on a leaf net showed why::
+
+   Net clknet_1_0__leaf_merger.select_clk
+    Pin capacitance: 17.092-23.446
+    Wire capacitance: 0.000
+
+``estimate_parasitics`` skips the clock nets while the clocks are ideal. Every
+stage now propagates the clocks (or reads the SDC with the tree marked as
+built) before it estimates, and reads the SDC a second time after the
+estimate, so that the port budgets count from a register that is chosen on
+real arrivals.
+
+Macro clocks
+------------
+
+Hanging each macro clock pin straight on a net of the register tree put the
+macros 115 to 234 ps late of the wanted arrival, because the nearest nets
+early enough lie 100 to 150 um from the state row::
+
+   cts: state0.ram/clk on clknet_1_0_0_clk_regs, +148.6 ps from the wanted arrival
+   cts: state1.ram/clk on delaynet_3_clk, +168.8 ps from the wanted arrival
+
+Each pair of macros that face each other across a channel (and the meta
+macro alone) now gets a ``BUFx12f`` of its own at its pins, seven in all, and
+the buffer's input is tried on tree nets until the pair lands within 10 ps of
+the wanted arrival. The lead is set at the fast corner, where hold binds. In
+the last run six pairs settled within 10 ps and one (``state2``, ``state3``)
+stayed 17 ps short after eight tries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macro clock lead, ps (``make clock-report``)
+     - Slow, late
+     - Fast, early
+   * - ``tail0`` to ``tail3``
+     - 116 to 121
+     - 53 to 57
+   * - ``meta``, ``state0`` to ``state7``
+     - 143 to 172
+     - 63 to 77
+
+The lead at the slow corner comes out two to three times the planned 50 ps,
+since the taps are on the delay chains of the tree, whose cells slow down
+more than the wires. The register-to-macro paths had over 600 ps to spare in
+the plan, so this costs no setup. No hold buffer was placed on a macro input.
+
+Skew between gated groups
+-------------------------
+
+The tree builder balances the gated branches against the ungated ones
+coarsely. On the first tree the groups' mean arrivals at the slow corner
+spread from 310 ps (``capture.item_gate``, 880 registers) to 405 ps
+(``offset.copy_gate``), with the 884 ungated registers at 382 ps. The scan
+chains are stitched by location and cross between groups, so hold repair
+found 9,157 endpoints under a 15 ps margin, 7,959 of them scan inputs. It had
+placed 9,403 buffers with the worst slack stuck at -64.2 ps when it was
+stopped.
+
+The stage now balances the groups after the tree. A group whose mean arrival
+is more than 5 ps ahead of the ungated registers of its clock gets
+``BUFx12f`` cells ahead of its gate, and a second round corrects each gate by
+the step that its first buffer gave. Two rounds and 37 buffers brought every
+group within 5 ps at the fast corner. The spread inside a group stays (up to
+66 ps at the slow corner in the ``output_stage`` slots, whose registers cover
+the whole east region), and the hold endpoints did not fall: 9,163 under a
+15 ps margin before balancing and 9,430 after, 4,750 and 4,814 under none.
+Most of them come from the on-chip variation on the unshared part of the two
+clock paths and the 10 ps uncertainty, not from the group means. The margin
+was lowered to 5 ps, since hold is repaired again on the extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - After the tree and repair
+     - Before balancing
+     - Balanced, 5 ps margin
+   * - Hold endpoints repaired
+     - 9,157 (stopped)
+     - 6,090
+   * - Hold buffers
+     - 9,403 (stopped)
+     - 11,521
+   * - Worst hold, slow and fast
+     - -97.6 and -57.8 ps
+     - +5.0 and +4.7 ps
+   * - Design area
+     - 
+     - 19,674 um2, 59%
+
+Of the hold buffers, 5,448 drive a scan input at the end of their chain. The
+rest sit on functional paths between groups. Ordering each chain by clock
+gate before location would take most of them away. That is a change to the
+scan stitching, not to this stage.
+
+Repair swapped tree buffers
+---------------------------
+
+The first complete run left 10 tree buffers in SLVT (``clkbuf_0_clk`` among
+them), swapped by the setup repair. The stage now marks every buffer and
+dummy load between a clock port and the registers as dont-touch before the
+repair (1,777 cells), and leaves the gates free, because a marked gate
+stopped ``repair_design`` at global route::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'merger.select_gate.icg/ENA' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net control.stage\[5\]
+
+A script edited while its stage ran
+-----------------------------------
+
+One run stopped with ``Error: cts.tcl, 368 extra characters after close-brace``
+on a line that had no fault. OpenROAD's ``source`` reads a script a command
+at a time, and the script had been edited during the run. Each stage now runs
+a copy of its script from the log folder.
+
+Figures of the tree
+-------------------
+
+From ``make clock-report`` on ``4_cts.odb`` (wires estimated from the
+placement):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 15 15 15
+
+   * - Clock, corner
+     - Registers
+     - Mean
+     - Min
+     - Max
+     - Port registers, worst
+   * - ``clk`` slow
+     - 10,389
+     - 367.0
+     - 327.0
+     - 422.1
+     - +55.1
+   * - ``clk`` fast
+     - 10,389
+     - 194.6
+     - 168.9
+     - 234.7
+     - +31.9
+   * - ``hclk`` slow
+     - 229
+     - 159.4
+     - 153.9
+     - 166.9
+     - +6.4
+   * - ``hclk`` fast
+     - 229
+     - 78.9
+     - 76.7
+     - 82.8
+     - +2.9
+
+Times are in ps, late at the slow corner and early at the fast one. Of 858
+port registers on ``clk``, 12 sit behind a clock gate, and 96 of the 171 on
+``hclk`` sit behind ``fabric.regs.copy_gate`` (the counter copies that
+``ahb_rdata`` reads). The worst ``clk`` port register is 55 ps from the mean
+at the slow corner, over the 30 ps that sign-off allows on ASAP7.
+
+Checks seen to fail
+-------------------
+
+``make clock-report`` on ``3_place.odb`` stopped with
+``FLW-0151 clock_report: clk drives no buffer, so the database has no clock
+tree``.
+
+Not run
+-------
+
+Sign-off's clocks check was not run on these databases.
