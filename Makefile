@@ -105,7 +105,7 @@ model-test:
 	python3 model/test_plane_model.py
 
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --only lock,design,bench,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 ci:
 	@start=$$(date +%s); \

@@ -63,12 +63,13 @@ BUF_CELL_AND_PORTS = BUFx2_ASAP7_75t_L A Y
 FLOW_BUILD = build/flow
 
 # Floorplan
-# The core follows the synthesized cell area until RTL freeze, when its width
-# and height in um go into FLOORPLAN_CORE_SIZE.
+# The core is fixed at RTL freeze: the frozen RTL's synthesized cells
+# (8,474.4 um2) and the thirteen macros (9,129.1 um2) over 52% at 1.6:1, on
+# the site and row grid. The die adds FLOORPLAN_MARGIN on every side.
 FLOORPLAN_UTILIZATION = 52
 FLOORPLAN_ASPECT = 1.6
 FLOORPLAN_MARGIN = 1.08
-FLOORPLAN_CORE_SIZE =
+FLOORPLAN_CORE_SIZE = 232.740 145.530
 SOUTH_PIN_PATTERNS = setup_* wr_* clk rst_n
 PIN_PITCH_TRACKS = 6
 
