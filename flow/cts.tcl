@@ -43,7 +43,7 @@ puts "cts: [llength $macro_pins] macro clock pins taken off clk"
 # repair after the tree with ODB-0445. The double rule goes on every clock net
 # at the end of this stage.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
 detailed_placement
 
 # Time the tree
@@ -242,6 +242,115 @@ dict for {gate pins} $gate_pins {
   puts [format "cts: %-45s %4d registers %+6.1f ps off, %d buffers" [$gate getName] [llength $pins] \
     [expr {[mean_arrival $pins $arrival_property] - [dict get $targets $clock]}] [llength $chain]]
 }
+
+# Find the registers on port paths
+# The ports that case analysis holds start no path, so they add none. Clock
+# gates end paths too, and are left out.
+set clock_of_pin {}
+foreach clock {clk hclk} {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set clock_of_pin [get_full_name $pin] $clock
+  }
+}
+set port_pins {}
+foreach port [all_inputs -no_clocks] {
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+      if {[llength $clock_pin] && [dict exists $clock_of_pin [get_full_name $clock_pin]]} {
+        dict set port_pins [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+}
+foreach port [all_outputs] {
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    if {![$pin is_top_level_port] && [dict exists $clock_of_pin [get_full_name $pin]]} {
+      dict set port_pins [get_full_name $pin] $pin
+    }
+  }
+}
+puts "cts: [dict size $port_pins] registers on port paths"
+
+# Group the ungated port registers by the leaf buffer that drives them
+proc leaf_groups {port_pins} {
+  set leaves {}
+  dict for {name pin} $port_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[clock_gate $iterm] ne ""} {
+      continue
+    }
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal] && [string match BUF* [[[$candidate getInst] getMaster] getName]]} {
+        dict lappend leaves [$candidate getInst] $pin
+      }
+    }
+  }
+  return $leaves
+}
+
+# Mean arrival of the registers of each clock at both corners
+proc corner_means {} {
+  set means {}
+  foreach clock {clk hclk} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend pins $pin
+      }
+    }
+    dict set means $clock slow [mean_arrival $pins arrival_max_rise]
+    dict set means $clock fast [mean_arrival $pins arrival_min_rise]
+  }
+  return $means
+}
+
+# Trim the leaves of the ungated port registers
+# Sign-off holds every register on a port path near its clock's mean arrival
+# at every corner. The ungated registers hang on one tree that spans the die,
+# and its leaves near the root come out up to 60 ps early at the slow corner,
+# so each early leaf gets buffers ahead of it. Late leaves are left alone,
+# since feeding them from higher nets loaded those nets and made their other
+# leaves later still.
+set tolerance 20.0
+set trim_buffers 0
+set trim_names 0
+for {set round 0} {$round < 4} {incr round} {
+  set means [corner_means]
+  set moved 0
+  set worst 0.0
+  dict for {leaf pins} [leaf_groups $port_pins] {
+    set clock [dict get $clock_of_pin [get_full_name [lindex $pins 0]]]
+    set slow [expr {[mean_arrival $pins arrival_max_rise] - [dict get $means $clock slow]}]
+    set fast [expr {[mean_arrival $pins arrival_min_rise] - [dict get $means $clock fast]}]
+    set worst [expr {max($worst, abs($slow), abs($fast))}]
+    set input [$leaf findITerm A]
+    set upstream [$input getNet]
+    if {$slow < -$tolerance && $fast < $tolerance / 2} {
+      set name clock_trim_[incr trim_names]
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      $input disconnect
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm Y] connect $net
+      $input connect $net
+      lassign [$leaf getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr trim_buffers
+      incr moved
+    }
+  }
+  puts [format "cts: trim round %d, %d leaves moved, worst leaf %.1f ps off" $round $moved $worst]
+  if {!$moved} {
+    break
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $trim_buffers buffers ahead of port register leaves"
 
 # Group the macro clock pins that face each other across a channel
 set groups {}

@@ -176,25 +176,72 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
 }
 lappend chains [list hclk [gate_ordered [dict get $flops hclk] $band]]
 
-# Move a safe flop to the end of a chain that would end on a crossing
-set fixed_chains {}
+# Start and end every chain on an ungated flop, and end none on a crossing
+# The first flop takes scan_in and the last drives scan_out, so both are port
+# registers, and port registers stay on ungated branches of the tree. A chain
+# swaps a wrong first or last flop with the nearest fitting flop inside a
+# chain of the same clock, which keeps every chain's length.
+set ends {}
+foreach entry $chains {
+  dict set ends [[lindex [lindex $entry 1] 0] getName] 1
+  dict set ends [[lindex [lindex $entry 1] end] getName] 1
+}
+set candidates {}
+set index 0
 foreach entry $chains {
   lassign $entry clock members
-  set end [expr {[llength $members] - 1}]
-  while {$end >= 0 && [crosses [lindex $members $end] $clock]} {
-    incr end -1
+  set position 0
+  foreach inst $members {
+    if {![dict exists $ends [$inst getName]] && [clock_gate_of $inst] eq ""} {
+      dict lappend candidates $clock [list $index $position $inst]
+    }
+    incr position
   }
-  if {$end < 0} {
-    utl::error FLW 41 "every flop of a $clock chain receives a crossing"
-  }
-  if {$end < [llength $members] - 1} {
-    set safe [lindex $members $end]
-    set members [concat [lreplace $members $end $end] [list $safe]]
-    puts "moved [$safe getName] to the end of a $clock chain, off a crossing"
-  }
-  lappend fixed_chains [list $clock $members]
+  incr index
 }
-set chains $fixed_chains
+proc swap_in {index slot check} {
+  upvar chains chains candidates candidates
+  lassign [lindex $chains $index] clock members
+  set flop [lindex $members $slot]
+  lassign [$flop getLocation] flop_x flop_y
+  set keyed {}
+  foreach candidate [expr {[dict exists $candidates $clock] ? [dict get $candidates $clock] : {}}] {
+    lassign [[lindex $candidate 2] getLocation] x y
+    lappend keyed [list [expr {abs($x - $flop_x) + abs($y - $flop_y)}] $candidate]
+  }
+  set chosen {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    set candidate [lindex $entry 1]
+    if {!$check || ![crosses [lindex $candidate 2] $clock]} {
+      set chosen $candidate
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    utl::error FLW 41 "no fitting ungated $clock flop is left for chain $index"
+  }
+  lassign $chosen other position safe
+  set remaining {}
+  foreach candidate [dict get $candidates $clock] {
+    if {[lindex $candidate 2] ne $safe} {
+      lappend remaining $candidate
+    }
+  }
+  dict set candidates $clock $remaining
+  lset chains $index 1 $slot $safe
+  lset chains $other 1 $position $flop
+  puts "scan: chain $index [expr {$slot eq "end" ? "ends" : "starts"}] on [$safe getName] in place of [$flop getName]"
+}
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  lassign [lindex $chains $index] clock members
+  if {[clock_gate_of [lindex $members 0]] ne ""} {
+    swap_in $index 0 0
+  }
+  set last [lindex [lindex $chains $index 1] end]
+  if {[clock_gate_of $last] ne "" || [crosses $last $clock]} {
+    swap_in $index end 1
+  }
+}
 
 # Add a buffer at a scan port
 set buffer_master [[ord::get_db] findMaster $::env(SCAN_BUFFER)]

@@ -177,10 +177,12 @@ foreach clock {clk hclk} {
     utl::error FLW 156 "clock_report: no port register on $clock"
   }
   set gated {}
+  set gated_names {}
   foreach pin $pins {
     set gate [clock_gate $pin]
     if {$gate ne ""} {
       dict incr gated $gate
+      lappend gated_names [get_full_name $pin]
     }
   }
   foreach {corner property} $corners {
@@ -192,6 +194,11 @@ foreach clock {clk hclk} {
   }
   dict for {gate count} $gated {
     puts "  $count $clock port registers behind $gate"
+  }
+  if {[llength $gated_names] <= 20} {
+    foreach name $gated_names {
+      puts "  gated port register $name"
+    }
   }
 }
 
