@@ -416,6 +416,20 @@ foreach entry $buffers {
   dict set unsettled $buffer [dict create members $members delay $::env(MACRO_CLOCK_DELAY_GUESS) \
     tried {} best {}]
 }
+# Put a macro clock buffer beside the driver of its tree net
+# The long wire to the macro pins then hangs on the macro buffer alone. Left
+# at the macros, it loaded the delay chain ahead of the ungated registers and
+# made every port register 35 ps late.
+proc place_at_driver {buffer net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+  }
+}
+
 set settled {}
 for {set round 0} {$round < $::env(MACRO_CLOCK_TRIES) && [dict size $unsettled]} {incr round} {
   dict for {buffer state} $unsettled {
@@ -433,6 +447,7 @@ for {set round 0} {$round < $::env(MACRO_CLOCK_TRIES) && [dict size $unsettled]}
     }
     lassign $choice offset net driver_arrival
     [$buffer findITerm A] connect $net
+    place_at_driver $buffer $net
     dict set unsettled $buffer net $net
     dict set unsettled $buffer driver_arrival $driver_arrival
     dict set unsettled $buffer tried [concat [dict get $state tried] [list $net]]
@@ -460,6 +475,7 @@ for {set round 0} {$round < $::env(MACRO_CLOCK_TRIES) && [dict size $unsettled]}
 # Leave each unsettled buffer on its best net
 dict for {buffer state} $unsettled {
   [$buffer findITerm A] connect [lindex [dict get $state best] 1]
+  place_at_driver $buffer [lindex [dict get $state best] 1]
   dict set settled $buffer $state
 }
 estimate_parasitics -placement
@@ -468,6 +484,17 @@ dict for {buffer state} $settled {
   set error [expr {[group_arrival [dict get $state members] $arrival_property] - $target}]
   puts [format "cts: %s on %s for %s, %+.1f ps off a %.0f ps lead" [$buffer getName] \
     [[[$buffer findITerm A] getNet] getName] [join $names ", "] $error $lead]
+}
+
+# Report the spread of the port registers
+set means [corner_means]
+foreach corner {slow fast} property {arrival_max_rise arrival_min_rise} {
+  set offsets {}
+  dict for {name pin} $port_pins {
+    lappend offsets [expr {[get_property $pin $property] - [dict get $means [dict get $clock_of_pin $name] $corner]}]
+  }
+  puts [format "cts: %s port registers from %+.1f to %+.1f ps of their clock's mean" $corner \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
 # Time against the built tree
