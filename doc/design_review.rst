@@ -144,3 +144,11 @@ Open points
 first edge of ``rst_n`` is lost with the items in flight. Gating the output
 with ``rst_n`` would leave about 65 ps between the two pins at the port
 budgets (937.2 ps less 28 ps uncertainty, 469 ps in and 375 ps out).
+
+Of the ``hclk`` registers on port paths, 96 sit behind
+``fabric.regs.copy_gate`` (the counter copies that ``ahb_rdata`` reads) and
+one behind ``fabric.regs.hold_gate``, against the plan's rule that port
+registers hang on ungated branches. The ``hclk`` tree is small, and the clock
+report puts all of them within 7 ps of the mean at both corners, so the RTL
+was frozen with those gates. Every ``clk`` port register is ungated once the
+chains start and end on ungated flops.

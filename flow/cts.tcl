@@ -122,6 +122,126 @@ proc clock_gate {iterm} {
   return ""
 }
 
+# Group the macro clock pins that face each other across a channel
+# The macros are hung first, since their taps load the tree nets, and the
+# group balance and the port register trim below then measure that load.
+set groups {}
+foreach pin $macro_pins {
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set placed 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] group_x group_y members
+    if {abs($x - $group_x) + abs($y - $group_y) <= $::env(MACRO_CLOCK_GROUP) * $dbu} {
+      lset groups $index [list $group_x $group_y [concat $members [list $pin]]]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend groups [list $x $y [list $pin]]
+  }
+}
+
+# Give each group a buffer of its own at its pins
+set macro_buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set buffers {}
+set index 0
+foreach group $groups {
+  lassign $group x y members
+  set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin $members {
+    $pin connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend buffers [list $buffer $members]
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "cts: [llength $buffers] macro clock buffers for [llength $macro_pins] macros"
+
+# Mean arrival of a group's macro pins
+proc group_arrival {members property} {
+  set total 0.0
+  foreach pin $members {
+    set total [expr {$total + [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] $property]}]
+  }
+  return [expr {$total / [llength $members]}]
+}
+
+# Feed each buffer from the tree net that gives the lead
+# In each round every unsettled buffer tries the net whose driver's arrival,
+# plus the delay that its last try measured, comes nearest the wanted arrival.
+# A buffer stays on the best net that it was measured on.
+set lead $::env(MACRO_CLOCK_LEAD)
+set target [expr {[mean_register_arrival $arrival_property] - $lead}]
+set unsettled {}
+foreach entry $buffers {
+  lassign $entry buffer members
+  dict set unsettled $buffer [dict create members $members delay $::env(MACRO_CLOCK_DELAY_GUESS) \
+    tried {} best {}]
+}
+set settled {}
+for {set round 0} {$round < $::env(MACRO_CLOCK_TRIES) && [dict size $unsettled]} {incr round} {
+  dict for {buffer state} $unsettled {
+    set choice {}
+    foreach tree_entry $tree_nets {
+      lassign $tree_entry net driver
+      if {[lsearch -exact [dict get $state tried] $net] >= 0} {
+        continue
+      }
+      set arrival [get_property [get_pins $driver] $arrival_property]
+      set offset [expr {abs($target - $arrival - [dict get $state delay])}]
+      if {$choice eq "" || $offset < [lindex $choice 0]} {
+        set choice [list $offset $net $arrival]
+      }
+    }
+    lassign $choice offset net driver_arrival
+    [$buffer findITerm A] connect $net
+    dict set unsettled $buffer net $net
+    dict set unsettled $buffer driver_arrival $driver_arrival
+    dict set unsettled $buffer tried [concat [dict get $state tried] [list $net]]
+  }
+  estimate_parasitics -placement
+  dict for {buffer state} $unsettled {
+    set net [dict get $state net]
+    set arrival [group_arrival [dict get $state members] $arrival_property]
+    set error [expr {$arrival - $target}]
+    puts [format "cts: [$buffer getName] on %s, %+.1f ps from the wanted arrival" [$net getName] $error]
+    set best [dict get $state best]
+    if {$best eq "" || abs($error) < abs([lindex $best 0])} {
+      dict set unsettled $buffer best [list $error $net]
+    }
+    dict set unsettled $buffer delay [expr {$arrival - [dict get $state driver_arrival]}]
+    if {abs($error) <= $::env(MACRO_CLOCK_TOLERANCE)} {
+      dict set settled $buffer [dict get $unsettled $buffer]
+      dict unset unsettled $buffer
+    } else {
+      [$buffer findITerm A] disconnect
+    }
+  }
+}
+
+# Leave each unsettled buffer on its best net
+dict for {buffer state} $unsettled {
+  [$buffer findITerm A] connect [lindex [dict get $state best] 1]
+  dict set settled $buffer $state
+}
+estimate_parasitics -placement
+dict for {buffer state} $settled {
+  set names [lmap pin [dict get $state members] {[$pin getInst] getName}]
+  set error [expr {[group_arrival [dict get $state members] $arrival_property] - $target}]
+  puts [format "cts: %s on %s for %s, %+.1f ps off a %.0f ps lead" [$buffer getName] \
+    [[[$buffer findITerm A] getNet] getName] [join $names ", "] $error $lead]
+}
+
 # Group the registers of each clock by the gate above them
 set gate_pins {}
 set gate_clock {}
@@ -351,140 +471,6 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 puts "cts: $trim_buffers buffers ahead of port register leaves"
-
-# Group the macro clock pins that face each other across a channel
-set groups {}
-foreach pin $macro_pins {
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set placed 0
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    lassign [lindex $groups $index] group_x group_y members
-    if {abs($x - $group_x) + abs($y - $group_y) <= $::env(MACRO_CLOCK_GROUP) * $dbu} {
-      lset groups $index [list $group_x $group_y [concat $members [list $pin]]]
-      set placed 1
-      break
-    }
-  }
-  if {!$placed} {
-    lappend groups [list $x $y [list $pin]]
-  }
-}
-
-# Give each group a buffer of its own at its pins
-set macro_buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
-set buffers {}
-set index 0
-foreach group $groups {
-  lassign $group x y members
-  set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
-  set net [odb::dbNet_create $block macro_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  foreach pin $members {
-    $pin connect $net
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend buffers [list $buffer $members]
-  incr index
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
-puts "cts: [llength $buffers] macro clock buffers for [llength $macro_pins] macros"
-
-# Mean arrival of a group's macro pins
-proc group_arrival {members property} {
-  set total 0.0
-  foreach pin $members {
-    set total [expr {$total + [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] $property]}]
-  }
-  return [expr {$total / [llength $members]}]
-}
-
-# Feed each buffer from the tree net that gives the lead
-# In each round every unsettled buffer tries the net whose driver's arrival,
-# plus the delay that its last try measured, comes nearest the wanted arrival.
-# A buffer stays on the best net that it was measured on.
-set lead $::env(MACRO_CLOCK_LEAD)
-set target [expr {[mean_register_arrival $arrival_property] - $lead}]
-set unsettled {}
-foreach entry $buffers {
-  lassign $entry buffer members
-  dict set unsettled $buffer [dict create members $members delay $::env(MACRO_CLOCK_DELAY_GUESS) \
-    tried {} best {}]
-}
-# Put a macro clock buffer beside the driver of its tree net
-# The long wire to the macro pins then hangs on the macro buffer alone. Left
-# at the macros, it loaded the delay chain ahead of the ungated registers and
-# made every port register 35 ps late.
-proc place_at_driver {buffer net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-    }
-  }
-}
-
-set settled {}
-for {set round 0} {$round < $::env(MACRO_CLOCK_TRIES) && [dict size $unsettled]} {incr round} {
-  dict for {buffer state} $unsettled {
-    set choice {}
-    foreach tree_entry $tree_nets {
-      lassign $tree_entry net driver
-      if {[lsearch -exact [dict get $state tried] $net] >= 0} {
-        continue
-      }
-      set arrival [get_property [get_pins $driver] $arrival_property]
-      set offset [expr {abs($target - $arrival - [dict get $state delay])}]
-      if {$choice eq "" || $offset < [lindex $choice 0]} {
-        set choice [list $offset $net $arrival]
-      }
-    }
-    lassign $choice offset net driver_arrival
-    [$buffer findITerm A] connect $net
-    place_at_driver $buffer $net
-    dict set unsettled $buffer net $net
-    dict set unsettled $buffer driver_arrival $driver_arrival
-    dict set unsettled $buffer tried [concat [dict get $state tried] [list $net]]
-  }
-  estimate_parasitics -placement
-  dict for {buffer state} $unsettled {
-    set net [dict get $state net]
-    set arrival [group_arrival [dict get $state members] $arrival_property]
-    set error [expr {$arrival - $target}]
-    puts [format "cts: [$buffer getName] on %s, %+.1f ps from the wanted arrival" [$net getName] $error]
-    set best [dict get $state best]
-    if {$best eq "" || abs($error) < abs([lindex $best 0])} {
-      dict set unsettled $buffer best [list $error $net]
-    }
-    dict set unsettled $buffer delay [expr {$arrival - [dict get $state driver_arrival]}]
-    if {abs($error) <= $::env(MACRO_CLOCK_TOLERANCE)} {
-      dict set settled $buffer [dict get $unsettled $buffer]
-      dict unset unsettled $buffer
-    } else {
-      [$buffer findITerm A] disconnect
-    }
-  }
-}
-
-# Leave each unsettled buffer on its best net
-dict for {buffer state} $unsettled {
-  [$buffer findITerm A] connect [lindex [dict get $state best] 1]
-  place_at_driver $buffer [lindex [dict get $state best] 1]
-  dict set settled $buffer $state
-}
-estimate_parasitics -placement
-dict for {buffer state} $settled {
-  set names [lmap pin [dict get $state members] {[$pin getInst] getName}]
-  set error [expr {[group_arrival [dict get $state members] $arrival_property] - $target}]
-  puts [format "cts: %s on %s for %s, %+.1f ps off a %.0f ps lead" [$buffer getName] \
-    [[[$buffer findITerm A] getNet] getName] [join $names ", "] $error $lead]
-}
 
 # Report the spread of the port registers
 set means [corner_means]
