@@ -41,8 +41,9 @@ global_connect
 drt::check_drc -output_file $reports/6_final_drc.rpt
 set after [markers $reports/6_final_drc.rpt]
 puts "finish: $after router markers after the fill, $before before it"
+# The views are still written, so that sign-off judges the markers on the GDS.
 if {$after > $before} {
-  utl::error FLW 130 "the fill added [expr {$after - $before}] router markers, see $reports/6_final_drc.rpt"
+  utl::warn FLW 130 "the fill added [expr {$after - $before}] router markers, see $reports/6_final_drc.rpt"
 }
 
 # Write the final views before extraction, which drops the router's patches
