@@ -7,7 +7,7 @@ SIGNOFF_THREADS = 8
 SIGNOFF_OUT = build/signoff/$(DESIGN)
 SIGNOFF_SUMMARY = build/signoff_summary.txt
 
-.PHONY: signoff signoff-build signoff-run signoff-scripts power-sources check-power-sources
+.PHONY: signoff signoff-build signoff-run signoff-scripts power-sources check-power-sources layout-png-final
 
 # Build everything from the sources to the final GDS
 signoff-build:
@@ -16,8 +16,10 @@ signoff-build:
 	$(MAKE) --no-print-directory $(ROUTE_BUILD)/$(FINAL_STAGE).gds
 
 # The whole sign-off command, both modes, every corner
+# Each run writes its figures to runs/signoff.csv, which is committed with the
+# run's records, so that a moved figure shows in the change.
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)
 
 # The project's own checks on the final views
 # Each runs even when one before it fails, and the summary lists every result.
@@ -56,3 +58,7 @@ power-sources: $(FLOW_BUILD)/2_4_pdn.odb
 
 check-power-sources: $(FLOW_BUILD)/2_4_pdn.odb
 	$(POWER_SOURCES) --check $<
+
+# Picture of the final layout
+layout-png-final: $(FINAL_ODB)
+	python3 scripts/layout_png.py --threads $(FLOW_THREADS) --routed --prefix $(DESIGN)_final $< runs

@@ -1,6 +1,90 @@
 Clock tree
 ==========
 
+Run cts-2: frozen RTL
+---------------------
+
+This run built the tree on the placed database of the frozen RTL (commit
+7688b10, ``make cts`` with 8 threads, the same stage that ``make signoff``
+ran from a clean checkout of that commit). Three changes came out of two
+earlier tries on the same placement.
+
+The scan chains now run one clock-gate group after another and start and end
+on ungated flops. The first and last flop of a chain are port registers
+through ``scan_in`` and ``scan_out``, and on the first try seven of each sat
+behind gates (``output_stage.slots[3]``, ``merger.tail_history``,
+``capture.state`` and others). Hold repair after the tree placed 3,398 buffers
+for 1,970 endpoints, against 9,403 and still failing in the trial.
+
+The ungated register tree (887 registers, 849 of them port registers) spans
+the die, and its leaves near the root came out up to 60 ps early of the mean
+at the slow corner. The wr_ready paths into ``control.committed`` missed
+setup by 57.9 ps because their capture registers were that early::
+
+   cts: slow setup -57.9 ps, tns -409.6 ps, hold 13.6 ps, tns 0.0 ps
+
+Each leaf whose port registers are more than 20 ps early now gets a buffer
+ahead of it, over up to four rounds (63 buffers). Moving late leaves up to
+the net above their driver was tried and dropped: it loaded those nets, and
+the worst leaf went from 75.7 to 111.1 ps late.
+
+The macro taps load the tree nets that feed them. Hung after the trim, they
+made every port register about 35 ps late. A buffer beside the tree driver
+instead left the macros 13 to 170 ps late. The macros are now hung first,
+and the group balance and the trim measure their load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - ``make clock-report`` on 4_cts.odb
+     - Slow, late
+     - Fast, early
+   * - ``clk`` mean insertion (10,868 registers)
+     - 429.8 ps
+     - 222.3 ps
+   * - ``clk`` register spread, min to max
+     - 386.4 to 480.3
+     - 196.8 to 276.9
+   * - ``clk`` port registers from the mean (849, none gated)
+     - -20.0 to +50.5
+     - -8.2 to +54.6
+   * - ``hclk`` mean insertion (229 registers)
+     - 158.2
+     - 78.3
+   * - ``hclk`` port registers from the mean (170, 96 gated)
+     - -3.9 to -0.5
+     - -2.9 to +2.0
+   * - Macro clock lead on the mean
+     - 176 to 218
+     - 85 to 105
+   * - Hold buffers
+     - 3,398
+     -
+
+After the tree and its repair the stage reported::
+
+   cts: slow setup -37.8 ps, tns -158.8 ps, hold 1.4 ps, tns 0.0 ps
+   cts: fast setup 89.9 ps, tns 0.0 ps, hold 3.8 ps, tns 0.0 ps
+
+The worst setup path runs from ``capture.beat_coefficients`` through the
+lane's first-stage adder into ``lanes[0].lane_unit.held_highest``, launched
+from the ``capture.beat_gate`` group 60 ps later than the lane's gate group
+captures at the slow corner. The group balance works at the fast corner,
+where the two groups agree within 5 ps.
+
+Misses of this run:
+
+- The macro clocks lead the mean by 85 to 105 ps at the fast corner, against
+  about 50. Each macro buffer was tuned to 50 ps within 10 ps, and then the
+  group balance added 94 buffers ahead of the gates, which moved the mean
+  35 ps later. The lead should be tuned again after the balance.
+- A few ``clk`` port registers lie up to 54.6 ps late of the mean. They hang
+  on late leaves of the ungated tree, which the trim leaves alone.
+
+Trial on the first placement
+----------------------------
+
 These runs built the clock tree on the placed database of the RTL that is
 still being revised for timing (``build/flow/3_place.odb`` of the first
 placement, 65,569 cells, worst setup slack -462 ps before the tree). Each

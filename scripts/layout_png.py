@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Layout, density and congestion pictures of a placed design"""
+"""Layout pictures of a placed or routed design"""
 
 import argparse
 import os
@@ -12,6 +12,9 @@ PICTURES = (
     ("layout", 640, "-display_option {{Heat Maps/Placement Density} true}"),
     ("congestion", 640, "-display_option {{Heat Maps/Estimated Congestion (RUDY)} true}"),
 )
+ROUTED_PICTURES = (
+    ("layout", 1000, ""),
+)
 
 
 def main():
@@ -20,18 +23,20 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--prefix", default="plane_compressor_place")
     parser.add_argument("--threads", default="4")
+    parser.add_argument("--routed", action="store_true", help="draw the wires instead of the density")
     args = parser.parse_args()
+    pictures = ROUTED_PICTURES if args.routed else PICTURES
     if not os.path.isfile(args.database):
         sys.exit(f"layout_png: {args.database} does not exist")
     os.makedirs(args.folder, exist_ok=True)
 
     # Fill the density map on a 4 um grid before drawing it
-    paths = [os.path.join(args.folder, f"{args.prefix}_{name}.png") for name, _, _ in PICTURES]
+    paths = [os.path.join(args.folder, f"{args.prefix}_{name}.png") for name, _, _ in pictures]
     lines = [f"read_db {args.database}",
              "gui::set_heatmap Placement GridX 4",
              "gui::set_heatmap Placement GridY 4",
              "gui::set_heatmap Placement rebuild"]
-    for path, (_, width, options) in zip(paths, PICTURES):
+    for path, (_, width, options) in zip(paths, pictures):
         if os.path.exists(path):
             os.remove(path)
         lines.append(f"save_image -width {width} {HIDE_SUPPLY} {options} {path}")
