@@ -22,8 +22,9 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)
 
 # The project's own checks on the final views
-# Each runs even when one before it fails, and the summary lists every result.
-SIGNOFF_SCRIPTS = signoff-run \
+# The sign-off command runs beside them, and every check runs even when one
+# before it fails. The summary lists every result.
+SIGNOFF_SCRIPTS = \
 	"check-withdrawn-layout WITHDRAWN_LAYOUT='$(FLOW_BUILD)/3_place.odb $(ROUTE_BUILD)/5_2_route.odb $(FINAL_ODB) $(FINAL_NETLIST)'" \
 	"check-slvt SLVT_NETLIST=$(FINAL_NETLIST)" \
 	"clock-report CLOCK_REPORT_ODB=$(FINAL_ODB)" \
@@ -35,15 +36,21 @@ SIGNOFF_SCRIPTS = signoff-run \
 	xprop-sim-bad check-slvt-bad check-floorplan-bad
 
 signoff-scripts:
-	@mkdir -p build
-	@: > $(SIGNOFF_SUMMARY)
-	@for step in $(SIGNOFF_SCRIPTS); do \
+	@mkdir -p build; : > $(SIGNOFF_SUMMARY); \
+	echo "signoff: make signoff-run in the background, log in build/signoff_run.log"; \
+	$(MAKE) --no-print-directory signoff-run > build/signoff_run.log 2>&1 & \
+	run=$$!; \
+	for step in $(SIGNOFF_SCRIPTS); do \
 	  echo "signoff: make $$step"; \
 	  if eval $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; fi; \
 	  echo "$$result make $$step" >> $(SIGNOFF_SUMMARY); \
-	done
-	@echo "signoff: summary in $(SIGNOFF_SUMMARY)"; cat $(SIGNOFF_SUMMARY)
-	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+	done; \
+	echo "signoff: waiting for make signoff-run"; \
+	if wait $$run; then result=PASS; else result=FAIL; fi; \
+	echo "$$result make signoff-run" >> $(SIGNOFF_SUMMARY); \
+	tail -3 build/signoff_run.log; \
+	echo "signoff: summary in $(SIGNOFF_SUMMARY)"; cat $(SIGNOFF_SUMMARY); \
+	! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
 signoff:
 	@start=$$(date +%s); \
