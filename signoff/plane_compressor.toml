@@ -2,10 +2,14 @@
 include = "signoff/plane_compressor.limits.toml"
 design = "design.json"
 
+# The final views are the ECO's; -D final=6_final judges those before it
+[vars]
+final = "7_eco"
+
 [files]
 synth = "build/synth/plane_compressor.v"
-odb = "build/flow/7_eco.odb"
-gds = "build/flow/7_eco.gds"
+odb = "build/flow/$final.odb"
+gds = "build/flow/$final.gds"
 
 [[mode]]
 name = "func"
