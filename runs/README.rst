@@ -70,3 +70,33 @@ page named in the last column.
      - not run
      - 3.0% SLVT
      - Clock tree trial
+   * - place-3
+     - 1004331
+     - placement
+     - -1.8
+     - -1.9
+     - not run
+     - 0
+     - not run
+     - 9,458 (55%)
+     - Clock tree, run cts-2
+   * - cts-2
+     - 7688b10
+     - clock tree
+     - -37.8
+     - -158.8
+     - +1.4
+     - not run
+     - not run
+     - 10,107 (57%)
+     - Clock tree, run cts-2
+   * - route-1, global
+     - 7688b10
+     - global route
+     - -619.4
+     - -4,810
+     - -40.7 (fast)
+     - 0
+     - not run
+     - 10,153 (57%)
+     - Routing

@@ -12,70 +12,96 @@ fabric clock holds the region settings, counters and overflow interrupt.
 
 ![Placement density of place-2](runs/plane_compressor_place_layout.png)
 
-The design is not signed off. It has been taken through placement; the clock
-tree, routing, GDS and a whole sign-off run are still to come.
+The design is not signed off. The RTL is frozen, and `make signoff` has taken
+it from a clean checkout through the clock tree and routing; the state that
+it reached and the misses are listed below and in signoff/pending.
+
+## RTL freeze
+
+The RTL is frozen at commit 19d9585. The frozen RTL synthesizes to 8,474.4 um2
+of standard cells and 9,129.1 um2 of macros, which at 52% starting
+utilization and 1.6:1 on the site and row grid gives the core that the flow
+now fixes in `FLOORPLAN_CORE_SIZE`:
+
+| | Width x height | Area |
+|---|---|---|
+| Core | 232.740 x 145.530 um | 33,870.7 um2 |
+| Die | 234.900 x 147.690 um | 34,692.4 um2 |
+
+Coverage joined CI at the freeze. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from commit f1fad95 unless a row says otherwise. Timing is at the
-slow corner (SS, 0.63 V, 100 C) with 5% derates and the specification's
-uncertainty.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the
+specification's uncertainty, hold at the fast corner too. Each row names the
+run and the commit that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 937.2 ps | WNS -0.5 ps at placement, ideal clocks | place-2 |
-| Fabric clock | 2.5 ns | met at placement | place-2 |
+| Core clock | 937.2 ps | WNS -37.8 ps after the clock tree, -619.4 ps at global route (one long wire) | cts-2, route-1 (7688b10) |
+| Fabric clock | 2.5 ns | met after the clock tree | cts-2 |
+| Hold | 10 ps uncertainty, SS and FF | +1.4 ps after the clock tree; -40.7 ps at FF on the global routes, left to the ECO | cts-2, route-1 |
 | Scan shift | 10 ns | +536 ps at synthesis | synth-2 |
 | Latency, accept to any completed word | at most 10 edges | 10 | bench, `FIGURE latency_cycles` |
 | Same-bin interval x lanes | at most 12 | 2.0 x 6 = 12 | bench, workload run |
 | `LANES` | 6 planned, 4 to 6 accepted | 6 | bench, `FIGURE lanes` |
-| Cells | about 46,000 (92,000 in the limits) | 67,339 at synthesis | synth-2 |
-| Flops | about 11,500 | 11,097 | synth-2 |
-| Macros | thirteen 256x64, no withdrawn shape | 13 `fakeram_256x64`; check passes on the netlist and placed database | `make check-withdrawn`, `make check-floorplan` |
-| Outline | 1.6:1 at 52% starting utilization | 232.7 x 145.5 um, 1.599:1, 52.0% | place-2 |
-| SLVT share | at most 35% of cells | 50 cells swapped to SLVT by repair, from its log; the share script has not run on a netlist yet | place-2 |
+| Cells | about 46,000 (92,000 in the limits) | 67,326 at synthesis | sign-off size check on 113a68c |
+| Macros | thirteen 256x64, no withdrawn shape | 13 `fakeram_256x64`; the check passes on the synthesized netlist and the placed database | `make check-withdrawn`, `make check-floorplan` |
+| Outline | 1.6:1 at 52% starting utilization | 232.7 x 145.5 um, 1.599:1, 52.0% | place-3 |
+| Line and branch coverage | 90% each | 100% of 403 lines and 168 branches | `signoff run --only coverage` |
+| Mutants | 85% and 70% | 49 of 50 | CI |
+| Scan chains | eight, shift through every one | all eight shift, on the placed and clock-tree netlists | `make scan-sim` |
+| Control outputs after reset | never unknown | known on the synthesized and placed netlists | `make xprop-sim` |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | `make check-floorplan` |
-| Hold | 10 ps uncertainty, SS and FF | not run (needs the clock tree) | |
-| Static IR drop | 3% per rail at 2.0 mW a macro | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Equivalence, RTL match, structure, crossings | pass | pass on the clock-tree netlist | sign-off, `--only` on 4_cts |
+| Static IR drop | 3% per rail at 2.0 mW a macro | not run yet | |
+| DRC, LVS, antennas | clean | not run yet | |
 
 The macro's Liberty is the kit's typical-only placeholder view, so every
 figure that rests on it is an estimate.
 
+Sign-off times the design flat, as one level. The flat timing across a
+hierarchy that the requirements ask of a partitioned design does not apply to
+this single level, which has no partition.
+
 ## What is closed and what is open
 
-Closed: the specification (doc/), the Python reference model, the full RTL at
-`LANES` = 6, the self-checking testbench (ten runs, all passing), mutants
-(49 of 50 caught), the constraints of both modes, synthesis,
-floorplan, power grid from M1 to M9, scan swap and eight stitched chains,
-placement within the 5% of the period that the trial netlist aims at, early
-sign-off on the placed database, and the floorplan check.
+Closed: the specification (doc/), the reference model, the RTL (frozen), the
+testbench (ten runs), mutants (49 of 50) and coverage (100%), the constraints
+of both modes, synthesis, floorplan, the power grid from M1 to M9 with its
+feed points at the bump sites, scan swap and eight chains that start and end
+on ungated flops, placement, the clock tree with the macro clocks on the
+register tree and the port register trim, global routing without overflow,
+and the project's own checks (scan shift and reset simulations, withdrawn
+shapes, SLVT share, floorplan and utilization, clock report), each seen to
+fail on a bad input.
 
 Open:
 
-- Clock tree, routing, fill, final database and GDS, and the whole
-  `signoff run signoff/plane_compressor.toml` in both modes. The clock-tree
-  stage has run once, on the first placed database only (runs/, Clock tree
-  trial); routing and the GDS have not run end to end, and `make signoff`
-  does not exist yet.
-- Hold, power, IR drop, DRC and LVS have not been judged.
-- Coverage has not been measured, so it is not yet in CI.
-- The scan shift simulation and the four-state simulation of the netlist are
-  not written yet.
-- The feed points for the IR analysis (`[power] sources`) are not yet in the
-  sign-off configuration.
+- Detailed routing, fill, the ECO and the GDS had not finished when these
+  figures were taken, so the whole sign-off run is not recorded yet
+  (runs/Routing).
+- The macro clocks lead the mean register arrival by 85 to 105 ps at the fast
+  corner against the planned 50, because the group balance runs after they
+  are tuned (runs/Clock tree).
+- The output queue's slot trees come out up to 45 ps later on the global
+  routes than the tree stage estimated, which gives the hold misses from the
+  merger into the queue (runs/Routing).
+- The lane's first-stage adder path misses setup by about 57 ps at the slow
+  corner after repair, since its launching group runs 60 ps behind its
+  capturing group there; the groups are balanced at the fast corner.
+- 96 `hclk` port registers (the counter copies that `ahb_rdata` reads) sit
+  behind a clock gate against the plan; they are within 7 ps of the mean
+  (Design review, open points).
 - One mutant survives: a BUSY that falls when the clear acknowledge is seen
-  rather than when it returns low. BUSY then falls 3 `hclk` cycles earlier,
-  still after the walk, and the specification does not fix that cycle, so
-  the ports do not tell the two apart.
+  rather than when it returns low. The specification does not fix that cycle.
 - The specification's limits give the scan ports a budget in shift alone. The
-  project adds its own func budget of half the chain clock's period for
-  them, since sign-off needs one in every mode.
+  project adds its own func budget of half the chain clock's period.
 - An item whose transfer completes at the first edge of `rst_n` is lost with
   the items in flight (Design review, open points).
 - The cell count is 46% above the plan's estimate, mostly in the 16-entry
-  output queue and the merger's shifters; the outline follows the synthesized
-  area until RTL freeze.
+  output queue and the merger's shifters.
 
 ## Tools
 
@@ -91,10 +117,25 @@ make ci
 ```
 
 It runs the model's self-test, `signoff run signoff/plane_compressor.toml
---only lock,design,bench,mutants`, synthesis with the withdrawn-shape check,
+--only lock,design,bench,coverage,mutants`, synthesis with the withdrawn-shape check,
 the flow through placement with `signoff run --early` on the placed database
 and the floorplan check, and the floorplan check's own bad cases. `.ci/run`
-calls it. It takes about 20 minutes on eight threads.
+calls it. It took 922 s on eight threads at commit 83fa48e.
+
+## Full build and sign-off
+
+```
+make signoff
+```
+
+It rebuilds everything from a clean checkout to the ECO's GDS, then runs the
+whole `signoff run signoff/plane_compressor.toml` (both modes, slow and fast
+corners) beside the project's own checks: the withdrawn-shape proof on the
+placed, routed and final databases and the final netlist, the SLVT share, the
+clock report (insertion delay, skew at the port registers, macro clock lead,
+hold buffers), the feed points against the grid, the scan shift and reset
+simulations on the final netlist, and the bad cases of each check. The
+summary is in `build/signoff_summary.txt`. It takes several hours.
 
 ## Layout of the repository
 
@@ -107,7 +148,8 @@ calls it. It takes about 20 minutes on eight threads.
 | tests/cases/ | Vector files and bad inputs, with their generators |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and settings |
-| scripts/ | Macro list, Liberty copy, withdrawn-shape, floorplan and picture scripts |
+| scripts/ | Macro list, Liberty copy, withdrawn-shape, floorplan, clock, SLVT, feed point, simulation and picture scripts |
+| tests/ | Scan shift and reset benches, their make rules, and the cases |
 | signoff/ | Sign-off configuration, locked limits and open items |
 | doc/ | Specification, interface, integration notes, review, verification |
 | runs/ | Table of runs, run records and pictures |
