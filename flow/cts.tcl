@@ -40,7 +40,7 @@ puts "cts: [llength $macro_pins] macro clock pins taken off clk"
 
 # Build the trees of clk and hclk
 # The builder's own rule on the root nets is left off, since it stops the
-# repair after the tree with ODB-0445. The double rule goes on every clock net
+# repair after the tree with ODB-0445. The spacing rule goes on every clock net
 # at the end of this stage.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
@@ -580,21 +580,25 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose} messa
 unset_dont_use [get_lib_cells $::env(SLVT_CELLS)]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Legalize
+# Legalize and tie the new cells to the supplies
 detailed_placement
 check_placement -verbose
+global_connect
 
-# Route the clock at double width and spacing
+# Route the clock at double spacing
+# The width tables of M5 and M6 admit no width between the minimum and five
+# times it, so doubled wires broke the table by the thousand and the router
+# never removed them. The clock keeps the minimum width and twice the spacing.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach name $::env(CTS_NDR_LAYERS) {
   set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend widths $name [expr {double([$layer getWidth]) / $dbu}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
-create_ndr -name clock_double -width $widths -spacing $spacings
-assign_ndr -ndr clock_double -all_clocks
+create_ndr -name clock_spaced -width $widths -spacing $spacings
+assign_ndr -ndr clock_spaced -all_clocks
 set ruled 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {

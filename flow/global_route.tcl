@@ -51,6 +51,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAI
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
+global_connect
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
 
 # Report
