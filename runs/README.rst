@@ -100,3 +100,13 @@ page named in the last column.
      - not run
      - 10,153 (57%)
      - Routing
+   * - route-1, detailed
+     - 7688b10
+     - detailed route, stopped in pass 2
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 11,745 markers
+     - 10,153 (57%)
+     - Routing

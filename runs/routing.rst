@@ -1,9 +1,10 @@
 Routing
 =======
 
-Run route-1 took the tree of run cts-2 through global and detailed routing,
-fill and the timing ECO. It is the route of ``make signoff`` on a clean
-checkout (see Sign-off), with 8 threads in every stage.
+Run route-1 took the tree of run cts-2 through global routing and into
+detailed routing. It is the route of ``make signoff`` on a clean clone of
+commit 1004331, brought forward to 7688b10 before the tree stage ran, with 8
+threads in every stage.
 
 Global route
 ------------
@@ -65,6 +66,57 @@ left it) and the incremental route, one net came out with a long wire::
 
 The path runs from ``offset.first_shift[0]`` into ``merger.words[66]``
 through an ``OA211x2`` that drives 74.6 fF and an ``OR3x1`` with 830 ps of
-delay, a cell that the legalizer moved far from its net after repair. The
-ECO's slew and capacitance repair is meant to buffer it. Before that repair
+delay, a cell that the legalizer moved far from its net after repair. A trial
+of the ECO script on this database, with global-route parasitics and
+stopped before its detailed route, buffered it and left setup at -57.1 ps
+(12 endpoints, the lane path of run cts-2) and hold at +5.0 ps at both
+corners, with 2,201 hold buffers and 5,023 nets to reroute. Before that repair
 the worst setup path had been -59.2 ps with 66 endpoints failing.
+
+Detailed route
+--------------
+
+Detailed routing did not converge, and the run was stopped in its third pass.
+The first two passes left these markers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Pass
+     - Markers
+     - Rect Only on M5
+     - Time (8 threads)
+   * - 0
+     - 43,050
+     - 7,146
+     - 25 min
+   * - 1
+     - 12,327
+     - 6,487
+     - 35 min
+   * - 2, at 60%
+     - 11,745
+     -
+     - 19 min, stopped
+
+The Rect Only markers on M5 (and 145 on M6) sat on clock wires and hardly
+fell. The tree stage had given every clock net twice the layer's width, and
+the ASAP7 width tables allow only these widths::
+
+   M5  WIDTHTABLE 0.024 0.12 0.216 0.312 0.408 ...
+   M6  WIDTHTABLE 0.032 0.16 0.288 0.416 0.544
+
+A 0.048 um wire on M5 or a 0.064 um wire on M6 cannot be drawn legally, so
+the router could not clear them, and each pass took about 30 minutes. The rule
+now keeps the minimum width and doubles the spacing. The next legal width,
+five times the minimum, would take two and a half tracks per clock wire on
+1,246 nets. The other markers of pass 1 were mostly end-of-line keep-outs and
+spacing on M2 and M3 (1,944 and 794), which the router normally clears in
+later passes.
+
+Not run
+-------
+
+Fill, the final database, the ECO, the GDS and the whole sign-off run did not
+run on route-1.
