@@ -82,6 +82,42 @@ Misses of this run:
 - A few ``clk`` port registers lie up to 54.6 ps late of the mean. They hang
   on late leaves of the ungated tree, which the trim leaves alone.
 
+Trial: groups balanced at the slow corner
+-----------------------------------------
+
+The same stage ran on the same placement with ``CLOCK_CORNER=slow`` (4
+threads, in ``build/exp_slow``, commit 31be93c with the spacing rule), and went
+on to global route, where it was stopped in repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - 
+     - Balanced at fast (route-2)
+     - Balanced at slow (trial)
+   * - Buffers ahead of the gates
+     - 94
+     - 12
+   * - Tree stage, slow setup and hold
+     - -37.8 and +1.4 ps
+     - -21.4 and +10.8 ps
+   * - Tree stage, hold buffers
+     - 3,398
+     - 2,533
+   * - Global route before repair, slow setup
+     - -247.5 ps
+     - -174.0 ps
+   * - Global route before repair, fast hold
+     - -52.7 ps, tns -13,549 ps
+     - -112.6 ps, tns -67,545 ps
+
+Balanced at the slow corner the tree looked better on the placement
+estimate, but on the global routes its fast-corner hold was five times worse,
+so the fast corner stays. Both trees move by tens of ps between the placement
+estimate and the global routes, which is the larger fault: the balance and
+the trim should be measured on routed clock nets.
+
 Trial on the first placement
 ----------------------------
 
