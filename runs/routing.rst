@@ -66,7 +66,9 @@ left it) and the incremental route, one net came out with a long wire::
 
 The path runs from ``offset.first_shift[0]`` into ``merger.words[66]``
 through an ``OA211x2`` that drives 74.6 fF and an ``OR3x1`` with 830 ps of
-delay, a cell that the legalizer moved far from its net after repair. A trial
+delay. The placement put the two cells 85 um apart (x = 121.9 and 36.7 um),
+and their net's global route carries the capacitance of about 400 um of wire,
+so it took a long detour; the placement estimate had not flagged it. A trial
 of the ECO script on this database, with global-route parasitics and
 stopped before its detailed route, buffered it and left setup at -57.1 ps
 (12 endpoints, the lane path of run cts-2) and hold at +5.0 ps at both

@@ -10,11 +10,13 @@ parameter buffer. Its per-bin state, tails and word counts sit in thirteen
 256x128 shapes with every latency kept. An AHB-Lite slave on the 400 MHz
 fabric clock holds the region settings, counters and overflow interrupt.
 
-![Placement density of place-2](runs/plane_compressor_place_layout.png)
+![Placement density of place-3](runs/plane_compressor_place_layout.png)
 
 The design is not signed off. The RTL is frozen, and `make signoff` has taken
-it from a clean checkout through the clock tree and routing; the state that
-it reached and the misses are listed below and in signoff/pending.
+it from a clean checkout through the clock tree and global routing into
+detailed routing; no routed database, GDS or whole sign-off run exists yet.
+What it reached and every miss are listed below, in signoff/pending and in
+runs/.
 
 ## RTL freeze
 
@@ -39,9 +41,9 @@ run and the commit that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 937.2 ps | WNS -37.8 ps after the clock tree, -619.4 ps at global route (one long wire) | cts-2, route-1 (7688b10) |
+| Core clock | 937.2 ps | WNS -37.8 ps after the clock tree; -57.1 ps after a trial of the ECO repair on the global routes (the lane's first-stage adder) | cts-2, route-1 (7688b10) |
 | Fabric clock | 2.5 ns | met after the clock tree | cts-2 |
-| Hold | 10 ps uncertainty, SS and FF | +1.4 ps after the clock tree; -40.7 ps at FF on the global routes, left to the ECO | cts-2, route-1 |
+| Hold | 10 ps uncertainty, SS and FF | +1.4 ps after the clock tree; -40.7 ps at FF on the global routes, +5.0 ps after the ECO trial's repair | cts-2, route-1 |
 | Scan shift | 10 ns | +536 ps at synthesis | synth-2 |
 | Latency, accept to any completed word | at most 10 edges | 10 | bench, `FIGURE latency_cycles` |
 | Same-bin interval x lanes | at most 12 | 2.0 x 6 = 12 | bench, workload run |
@@ -79,18 +81,26 @@ fail on a bad input.
 
 Open:
 
-- Detailed routing, fill, the ECO and the GDS had not finished when these
-  figures were taken, so the whole sign-off run is not recorded yet
-  (runs/Routing).
-- The macro clocks lead the mean register arrival by 85 to 105 ps at the fast
-  corner against the planned 50, because the group balance runs after they
-  are tuned (runs/Clock tree).
-- The output queue's slot trees come out up to 45 ps later on the global
-  routes than the tree stage estimated, which gives the hold misses from the
-  merger into the queue (runs/Routing).
+- Detailed routing. Run route-1 did not converge: the clock rule doubled the
+  wire width, which the M5 and M6 width tables forbid, and 6,487 of its
+  11,745 markers after two passes were of that kind. The rule now keeps the
+  minimum width with double spacing (a deviation from the plan's double
+  width), and route-2 routes with it (runs/Routing).
+- Fill, the final database, the ECO, the GDS and the whole sign-off run in
+  both modes have not run, so hold, power, IR drop, DRC, LVS and antennas are
+  not judged on a final layout, and the project's own checks have not run on
+  a final netlist. `make signoff` has not finished once.
+- The tree is balanced on wires estimated from the placement, and on the
+  global routes the output queue's slot trees come out up to 45 ps later,
+  which gives hold misses from the merger into the queue (runs/Routing). A
+  balance at the slow corner was tried and made fast-corner hold five times
+  worse (runs/Clock tree).
 - The lane's first-stage adder path misses setup by about 57 ps at the slow
   corner after repair, since its launching group runs 60 ps behind its
-  capturing group there; the groups are balanced at the fast corner.
+  capturing group there.
+- The macro clocks lead the mean register arrival by 85 to 105 ps at the fast
+  corner against the planned 50, because the group balance runs after they
+  are tuned. Some `clk` port registers lie up to 55 ps late of the mean.
 - 96 `hclk` port registers (the counter copies that `ahb_rdata` reads) sit
   behind a clock gate against the plan; they are within 7 ps of the mean
   (Design review, open points).
