@@ -117,8 +117,28 @@ five times the minimum, would take two and a half tracks per clock wire on
 spacing on M2 and M3 (1,944 and 794), which the router normally clears in
 later passes.
 
+Run route-2: clock at minimum width
+-----------------------------------
+
+Route-2 is ``make signoff`` on the same clean clone, brought forward to commit
+31be93c, which keeps the clock wires at the minimum width with double
+spacing. The tree stage gave the same tree and slack as cts-2. Global route
+again reached no overflow after taking the rule off three slot-tree roots,
+with 29.7% of the resources used, and timed as route-1 did::
+
+   groute: slow before repair, setup -247.5 ps, tns -15456.9 ps, hold -22.2 ps, tns -672.8 ps
+   groute: fast before repair, setup 87.3 ps, tns 0.0 ps, hold -52.7 ps, tns -13548.9 ps
+   groute: slow setup -489.0 ps, tns -3849.9 ps, hold -28.1 ps, tns -1398.0 ps
+   groute: fast setup -90.2 ps, tns -160.7 ps, hold -57.0 ps, tns -21034.4 ps
+
+The worst path is the same long net into ``merger.words[66]``.
+
+The first pass of detailed routing left 34,486 markers against 43,050 in
+route-1, and none of them Rect Only. The rest are the usual end-of-line
+keep-outs, spacing and shorts on M2 and M3 that later passes clear.
+
 Not run
 -------
 
 Fill, the final database, the ECO, the GDS and the whole sign-off run did not
-run on route-1.
+run on route-1 or route-2.
