@@ -133,9 +133,29 @@ with 29.7% of the resources used, and timed as route-1 did::
 
 The worst path is the same long net into ``merger.words[66]``.
 
-The first pass of detailed routing left 34,486 markers against 43,050 in
-route-1, and none of them Rect Only. The rest are the usual end-of-line
-keep-outs, spacing and shorts on M2 and M3 that later passes clear.
+Detailed routing now converges. No pass left a Rect Only marker:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Pass
+     - route-1 markers
+     - route-2 markers
+     - route-2 time (8 threads)
+   * - 0
+     - 43,050
+     - 34,486
+     - 31 min
+   * - 1
+     - 12,327
+     - 4,882
+     - 38 min
+
+Of route-2's 4,882 markers after pass 1, 1,782 are end-of-line keep-outs on
+M2 and 742 spacing on M3, which later passes clear. The run was still in
+detailed routing when the session's runs ended, so no routed database was
+written.
 
 Not run
 -------

@@ -85,7 +85,9 @@ Open:
   wire width, which the M5 and M6 width tables forbid, and 6,487 of its
   11,745 markers after two passes were of that kind. The rule now keeps the
   minimum width with double spacing (a deviation from the plan's double
-  width), and route-2 routes with it (runs/Routing).
+  width). Route-2 routes with it and converges (34,486 markers after the
+  first pass, 4,882 after the second, none of that kind), but it was still
+  routing when the session's runs ended (runs/Routing).
 - Fill, the final database, the ECO, the GDS and the whole sign-off run in
   both modes have not run, so hold, power, IR drop, DRC, LVS and antennas are
   not judged on a final layout, and the project's own checks have not run on
@@ -130,7 +132,8 @@ It runs the model's self-test, `signoff run signoff/plane_compressor.toml
 --only lock,design,bench,coverage,mutants`, synthesis with the withdrawn-shape check,
 the flow through placement with `signoff run --early` on the placed database
 and the floorplan check, and the floorplan check's own bad cases. `.ci/run`
-calls it. It took 922 s on eight threads at commit 83fa48e.
+calls it. It took 922 s on eight threads at commit 83fa48e, and 1,206 s at
+11d5d50 with a detailed route running beside it.
 
 ## Full build and sign-off
 
