@@ -112,11 +112,11 @@ page named in the last column.
      - Routing
    * - route-2, detailed
      - 31be93c
-     - detailed route, pass 1 done
+     - detailed route, pass 2 done
      - -489.0 at global route
      - -3,850 at global route
      - -57.0 (fast) at global route
      - 0
-     - 4,882 markers
+     - 3,857 markers
      - 10,169 (57%)
      - Routing

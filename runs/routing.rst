@@ -151,9 +151,13 @@ Detailed routing now converges. No pass left a Rect Only marker:
      - 12,327
      - 4,882
      - 38 min
+   * - 2
+     - stopped at 60% with 11,745
+     - 3,857
+     - 24 min
 
-Of route-2's 4,882 markers after pass 1, 1,782 are end-of-line keep-outs on
-M2 and 742 spacing on M3, which later passes clear. The run was still in
+Of route-2's 4,882 markers after pass 1, 1,782 were end-of-line keep-outs on
+M2 and 742 spacing on M3. Pass 2 brought them to 3,857. The run was still in
 detailed routing when the session's runs ended, so no routed database was
 written.
 

@@ -86,7 +86,8 @@ Open:
   11,745 markers after two passes were of that kind. The rule now keeps the
   minimum width with double spacing (a deviation from the plan's double
   width). Route-2 routes with it and converges (34,486 markers after the
-  first pass, 4,882 after the second, none of that kind), but it was still
+  first pass, 4,882 after the second and 3,857 after the third, none of that
+  kind), but it was still
   routing when the session's runs ended (runs/Routing).
 - Fill, the final database, the ECO, the GDS and the whole sign-off run in
   both modes have not run, so hold, power, IR drop, DRC, LVS and antennas are
