@@ -152,6 +152,16 @@ ECO_SKEW_PORT_LIMIT = 30
 # A leaf of port registers more than ECO_TRIM_EARLY ps early of the mean at
 # the slow corner gets a buffer ahead of it.
 ECO_TRIM_EARLY = 20
+# The ECO sizes up the drivers of pins over the slew limit on the extraction
+# for at most ECO_SLEW_ROUNDS rounds.
+ECO_SLEW_ROUNDS = 3
+# It buffers scan_en at the port and adds links until hold from scan_en in
+# shift has ECO_SCAN_ENABLE_MARGIN ps at both corners, with at most
+# ECO_SCAN_ENABLE_LINKS links: the first drives the old loads, the rest delay.
+ECO_SCAN_ENABLE_MARGIN = 25
+ECO_SCAN_ENABLE_LINKS = 40
+ECO_SCAN_ENABLE_DRIVER = BUFx6f_ASAP7_75t_L
+ECO_SCAN_ENABLE_LINK = BUFx2_ASAP7_75t_L
 
 # Routing
 GROUTE_ADJUSTMENT = $(ROUTING_ADJUSTMENT)

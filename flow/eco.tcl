@@ -56,6 +56,98 @@ foreach net [$block getNets] {
   }
 }
 
+# Size up the drivers of pins that miss slew on the extraction
+# On route-3, repair_design in the ECO reported 40 slew violations and put in
+# 19 buffers, while the extraction had 168 pins over the 320 ps limit, most of
+# them at the ends of long detoured wires, and repair leaves flops and the
+# tree's buffers alone. So first each driver of a pin that is over the limit
+# on the extracted wires takes the next larger size of its own family (a flop
+# or a tree buffer too), for up to ECO_SLEW_ROUNDS rounds, before the setup
+# and hold repair, which take up the delays that this moves. A driver with no
+# larger size, or a wire too long for any, is left to repair_design.
+proc slew_violators {} {
+  global reports
+  report_check_types -max_slew -violators > $reports/7_eco_slew.rpt
+  set handle [open $reports/7_eco_slew.rpt]
+  set text [read $handle]
+  close $handle
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        utl::error FLW 143 "eco: the slew report names $name, which is not a pin of the design"
+      }
+      lappend pins $pin
+    } elseif {[string match "*VIOLATED*" $line]} {
+      utl::error FLW 144 "eco: unparsed line in the slew report: $line"
+    }
+  }
+  return $pins
+}
+proc next_size {master} {
+  set name [$master getName]
+  if {![regexp {^(.+?)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $name -> family drive fast vt]} {
+    return ""
+  }
+  set drive [expr {$drive + ($fast eq "f" ? 0.5 : 0.0)}]
+  set best ""
+  set best_drive 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {[regexp {^(.+?)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} [$other getName] -> other_family other_drive other_fast other_vt]
+          && $other_family eq $family && $other_vt eq $vt} {
+        set value [expr {$other_drive + ($other_fast eq "f" ? 0.5 : 0.0)}]
+        if {$value > $drive && $value < $best_drive} {
+          set best $other
+          set best_drive $value
+        }
+      }
+    }
+  }
+  return $best
+}
+set slew_sized 0
+for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
+  set violators [slew_violators]
+  set drivers {}
+  foreach pin $violators {
+    foreach net [get_nets -quiet -of_objects $pin] {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set iterm [sta::sta_to_db_pin $driver]
+        if {$iterm ne "NULL" && $iterm ne ""} {
+          dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+        }
+      }
+    }
+  }
+  set sized 0
+  dict for {name inst} $drivers {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set larger [next_size $master]
+    if {$larger eq ""} {
+      continue
+    }
+    # The tree stage marks its buffers, which bars a swap
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {![$inst swapMaster $larger]} {
+      utl::error FLW 145 "eco: $name could not take [$larger getName] in place of [$master getName]"
+    }
+    $inst setDoNotTouch $kept
+    incr sized
+  }
+  puts "eco: slew round $round, [llength $violators] pins over the limit on the extraction, $sized drivers sized up"
+  incr slew_sized $sized
+  if {!$sized} {
+    break
+  }
+}
+puts "eco: [llength [slew_violators]] pins over the slew limit on the extraction after $slew_sized sizings"
+
 # Repair slew and capacitance, then setup
 global_route -start_incremental
 repair_design
@@ -335,6 +427,70 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose} messa
 }
 unset_dont_use [get_lib_cells $::env(SLVT_CELLS)]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Buffer the scan enable port and delay it for hold in shift
+# The port drove the root buffer of its tree and thirteen flops of the
+# counters directly, with no buffer at the port, and its zero minimum input
+# delay in shift reached their SE pins before the clock: hold missed by up to
+# 258 ps at SS on route-3's extraction. The func constraints hold scan_en at
+# 0, so its shift budget is set here as the shift constraints set it (zero
+# at the mean clock arrival of each clock), and links are added at the port
+# until every path from scan_en meets hold with ECO_SCAN_ENABLE_MARGIN ps at
+# both corners. The first link drives the old loads; each later one goes
+# between the port and the link before it. The new nets have no extracted
+# parasitics yet, which the margin covers.
+proc scan_enable_hold {} {
+  set worst 1e30
+  foreach corner {slow fast} {
+    foreach end [find_timing_paths -from [get_ports scan_en] -path_delay min -corner $corner \
+        -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [get_property $end slack])}]
+    }
+  }
+  if {$worst >= 1e29} {
+    utl::error FLW 146 "eco: no path from scan_en to time hold on"
+  }
+  return $worst
+}
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival hclk] -min 0 -add_delay [get_ports scan_en]
+set port [$block findBTerm scan_en]
+set port_box [$port getBBox]
+set core [$block getCoreArea]
+set link_x [expr {max([$core xMin], min([$core xMax] - 2000, [$port_box xMin]))}]
+set link_y [expr {max([$core yMin], min([$core yMax] - 2000, [$port_box yMin]))}]
+set before [scan_enable_hold]
+set links 0
+while {[set hold [scan_enable_hold]] < $::env(ECO_SCAN_ENABLE_MARGIN)} {
+  if {$links >= $::env(ECO_SCAN_ENABLE_LINKS)} {
+    utl::error FLW 147 [format "eco: scan_en hold %.1f ps after %d links" $hold $links]
+  }
+  set cell [expr {$links ? $::env(ECO_SCAN_ENABLE_LINK) : $::env(ECO_SCAN_ENABLE_DRIVER)}]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 149 "eco: no cell $cell for the scan_en links"
+  }
+  set name scan_en_link_[incr links]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  set port_net [$port getNet]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $link_x $link_y
+  $buffer setPlacementStatus PLACED
+}
+puts [format "eco: scan_en hold %.1f ps in shift before, %.1f ps after %d links at the port" $before $hold $links]
+# OpenSTA can't unset a delay with a reference pin; the case analysis that the
+# func constraints set again stops every path from scan_en, which is checked.
+read_sdc $::env(FUNC_SDC)
+if {[llength [find_timing_paths -from [get_ports scan_en] -path_delay min_max]]} {
+  utl::error FLW 148 "eco: paths from scan_en are still timed after the func constraints are read again"
+}
 
 # Legalize the new and resized cells alone
 # Every cell that the repair left as it was is locked, so that the legalizer
