@@ -155,6 +155,9 @@ ECO_TRIM_EARLY = 20
 # The ECO sizes up the drivers of pins over the slew limit on the extraction
 # for at most ECO_SLEW_ROUNDS rounds.
 ECO_SLEW_ROUNDS = 3
+# It sizes up the drivers of register clock pins over ECO_CLOCK_SLEW ps at the
+# slow corner (the clocks check's 60 ps at typical is about 68 ps there).
+ECO_CLOCK_SLEW = 60
 # It buffers scan_en at the port and adds links until hold from scan_en in
 # shift has ECO_SCAN_ENABLE_MARGIN ps at both corners, with at most
 # ECO_SCAN_ENABLE_LINKS links: the first drives the old loads, the rest delay.
