@@ -618,17 +618,68 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets changed, $cleared of them lose their wires"
 
+# Refresh the pin access of the changed placement
+# The ECO's router stopped with DRT-1231 (no access point) on the SE pins of
+# flops that it had not touched, and on two of them again after their nets'
+# wires were dropped (route-3). The SE pin of SDFHx1 spans the cell on M2 with
+# an access point at either end, about 1 um apart, or two gcells. The router
+# finds a pin's access points afresh around the changed placement, while the
+# guides of a net that the ECO left alone were made for the access point that
+# pin access chose before it; when the two ends differ, the pin's guide can
+# lie in a worker with none of its access points. So pin access runs here on
+# the changed placement, and each net with a pin whose preferred access point
+# moved loses its wires and is marked for global routing again.
+proc preferred_access {} {
+  set access {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set points {}
+      foreach point [$iterm getPrefAccessPoints] {
+        lappend points [$point getPoint] [[$point getLayer] getName]
+      }
+      dict set access [$inst getName]/[[$iterm getMTerm] getName] [list $iterm $points]
+    }
+  }
+  return $access
+}
+set access_before [preferred_access]
+pin_access
+set moved {}
+dict for {pin entry} [preferred_access] {
+  lassign $entry iterm points
+  if {[dict exists $access_before $pin] && [lindex [dict get $access_before $pin] 1] ne $points} {
+    set net [$iterm getNet]
+    if {![dict exists $touched [$net getName]]} {
+      dict set moved [$net getName] $iterm
+    }
+  }
+}
+dict for {name iterm} $moved {
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  # A connection made again marks the net for the incremental global route
+  $iterm disconnect
+  $iterm connect $net
+}
+puts "eco: [dict size $moved] more nets have a pin whose preferred access point moved; they lose their wires"
+
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
-# The router can stop with DRT-1231 on a pin that it finds no access point
-# for, on a net that the ECO did not touch (route-2 stopped so in its second
-# pass, on the scan enable pins of two flops). The wires of each net so named
-# are dropped too, and the route runs again, at most three times.
+# The router can still stop with DRT-1231 on a pin that it finds no access
+# point for. Each net so named loses its wires and gets new guides, and the
+# route runs again, at most three times.
 proc eco_detailed_route {} {
   global reports
   detailed_route -output_drc $reports/7_eco_drc.rpt \
     -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
 }
+write_db $::env(ROUTE_BUILD)/7_eco_placed.odb
 set route_log $reports/7_eco_route.log
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {tee -file $route_log eco_detailed_route} message]} {
@@ -640,23 +691,33 @@ for {set attempt 1} {1} {incr attempt} {
   set handle [open $route_log]
   set text [read $handle]
   close $handle
-  set dropped 0
+  set named {}
   foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
     set slash [string last / $name]
     set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
       utl::error FLW 141 "eco: no instance for the pin $name that the router named"
     }
-    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr dropped
-      puts "eco: the router found no access point on $name; its net [$net getName] is routed again"
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set named $name $iterm
     }
   }
-  if {!$dropped} {
-    utl::error FLW 142 "eco: detailed route stopped with DRT-1231, and no named pin's net had wires to drop"
+  if {![dict size $named]} {
+    utl::error FLW 142 "eco: detailed route stopped with DRT-1231 on no pin of a net"
   }
+  # Each named pin's net loses its wires and gets new guides
+  global_route -start_incremental
+  dict for {name iterm} $named {
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $iterm disconnect
+    $iterm connect $net
+    puts "eco: the router found no access point on $name; its net [$net getName] is routed again"
+  }
+  global_route -end_incremental -congestion_report_file $reports/7_eco_congestion_$attempt.rpt
 }
 set violations [drt::detailed_route_num_drvs]
 
