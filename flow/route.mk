@@ -47,7 +47,10 @@ $(ROUTE_BUILD)/7_eco.def $(ROUTE_BUILD)/7_eco.v: $(ROUTE_BUILD)/7_eco.odb ;
 # Stream the GDS from the DEF
 # The layer map is the platform's .lyt. Its LEF paths are written relative to
 # the DEF's folder, since KLayout reads them from there and drops the vias of
-# a LEF that it cannot find with a warning alone. The macros are black boxes.
+# a LEF that it cannot find with a warning alone. The macros are black boxes:
+# the kit has no GDS of fakeram_256x64, and the one warning that the stream may
+# give is that its LEF cell is left empty.
+GDS_EXPECTED_WARNING = [WARNING] LEF Cell '$(MACRO_NAME)' ignored. Matches GDS_ALLOW_EMPTY.
 $(ROUTE_BUILD)/klayout.lyt: $(KLAYOUT_TECH) flow/config.mk
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $@ \
 	  --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEF) --reference-dir $(ROUTE_BUILD)
@@ -58,8 +61,8 @@ $(ROUTE_BUILD)/%.gds: $(ROUTE_BUILD)/%.def $(ROUTE_BUILD)/klayout.lyt $(CELL_GDS
 	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ROUTE_BUILD)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ROUTE_LOGS)/$*_gds.log 2>&1 || \
 	  { tail -5 $(ROUTE_LOGS)/$*_gds.log; exit 1; }
-	@if grep "ERROR\|WARN" $(ROUTE_LOGS)/$*_gds.log; then echo "route: streaming $(notdir $@) reported the lines above"; \
-	  exit 1; fi
+	@if grep "ERROR\|WARN" $(ROUTE_LOGS)/$*_gds.log | grep -v -x -F "$(GDS_EXPECTED_WARNING)"; then \
+	  echo "route: streaming $(notdir $@) reported the lines above"; exit 1; fi
 	@grep "^\[INFO\] \(All LEF\|No orphan\)" $(ROUTE_LOGS)/$*_gds.log
 
 # Clock tree figures of a checkpoint
