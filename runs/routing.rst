@@ -267,6 +267,54 @@ changed 5,314 nets and stopped in its first detailed-route pass with
 buffers alone (commit 13898f6); its second run was started and had not
 finished when the session's runs ended.
 
+Sign-off groups on route-3 before the ECO
+-----------------------------------------
+
+``signoff run signoff/plane_compressor.toml -D final=6_final`` ran on
+route-3's 6_final views (commit 25fee8c) in three parts: ``--only
+layout,timing`` (-j 4), ``--only logic,gatesim`` (-j 6), and ``--only
+drc,lvs`` (-j 6) on a GDS streamed from 6_final.def. The stream first stopped
+``make`` on the warning that the fakeram_256x64 LEF cell is left empty (the
+kit has no GDS of the macro); that one line is now allowed (commit b084299).
+
+Passed: placement, grid, macros, routing, antenna (the kit has no antenna
+rules), power (54.1 mW, 26.2 of it in the macros), ir (1.70%, 11.9 mV),
+parasitics, corners, sdc, constrained, exceptions, size, structure,
+crossings, equiv, gatesim, rtl, drc and lvs. The tool's notes::
+
+   drc: the deck ran on 72 of the die's 360 windows; --seed draws others
+   drc: 48653 markers lie in 18 rules that stock blocks break too, and are not judged
+   lvs: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   routing: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+Open::
+
+   slack: setup/func/SS -0.10102 ns, offset.first_shift[0]_reg/QN to merger.words[284]_reg/D
+   slack: hold/func/FF -0.06283 ns, merger.words[144]_reg/QN to output_stage.slots[4].held[144]_reg/D
+   slack: hold/shift/SS -0.2583 ns, scan_en to fabric.snapshot_crossing.snapshot_dropped[21]_reg/SE; 317 of 34249 endpoints miss
+   electrical: slew/func/SS: 151 pins over; worst _071467_/A 0.7706 ns (at most 0.32)
+   electrical: port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
+   clocks: slew/func/TT: 64.265 ps (at most 60), input_stage.coefficients[65]_reg/CLK; 1 of 11097 pins over
+
+Each of these became an ECO step: drivers of pins over the slew limit on the
+extraction take the next larger size (168 pins over before, 56 after, on
+this database); scan_en gets a buffer at its port and a chain of links until
+shift hold from it has 25 ps (-258.3 ps before, +26.8 ps after 20 links); a
+register clock pin over 60 ps at the slow corner moves to the nearest leaf
+(input_stage.coefficients[65]_reg, which hung on a branch net 31 um from its
+buffer, moved to a leaf 8.7 um away). Commits d25a9ba and 266125d.
+
+The second ECO on route-3 (commit 13898f6's script) stopped with
+``DRT-1231`` on the SE pins of ``output_stage.slots[8].held[37]_reg``,
+``merger.words[22]_reg`` and ``output_stage.slots[1].held[230]_reg`` in its
+first pass, again on the last two after their nets' wires were dropped, and
+on ``merger.words[637]_reg`` in the third attempt, where it gave up. Dropping
+the named nets' wires is not enough. The SE pin of SDFHx1 spans the cell on
+M2 with an access point at either end, about 1 um (two gcells) apart; the
+ECO now runs pin access on the changed placement, and each net with a pin
+whose preferred access point moved loses its wires and gets new guides
+(commit ae75472). On the unchanged 6_final the refresh moves no access point.
+
 Not run
 -------
 
