@@ -12,8 +12,10 @@ PICTURES = (
     ("layout", 640, "-display_option {{Heat Maps/Placement Density} true}"),
     ("congestion", 640, "-display_option {{Heat Maps/Estimated Congestion (RUDY)} true}"),
 )
+# Every signal wire at this width makes a picture of some 400 kB, so the routed
+# picture draws the macros, the cells and the clock nets' wires
 ROUTED_PICTURES = (
-    ("layout", 1000, ""),
+    ("layout", 640, "-display_option {Nets/Signal false}"),
 )
 
 
@@ -23,7 +25,7 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--prefix", default="plane_compressor_place")
     parser.add_argument("--threads", default="4")
-    parser.add_argument("--routed", action="store_true", help="draw the wires instead of the density")
+    parser.add_argument("--routed", action="store_true", help="draw the clock nets' wires instead of the density")
     args = parser.parse_args()
     pictures = ROUTED_PICTURES if args.routed else PICTURES
     if not os.path.isfile(args.database):
