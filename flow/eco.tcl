@@ -724,7 +724,21 @@ set violations [drt::detailed_route_num_drvs]
 # Fill again and write the views before extraction
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
+# global_connect leaves the supply pins of a do-not-touch instance alone: on
+# route-3 the 29 buffers of the skew and trim steps, marked so, came out with
+# their supply pins on no net (the sign-off grid check). The marks are lifted
+# while it runs.
+set marked {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend marked $inst
+  }
+}
 global_connect
+foreach inst $marked {
+  $inst setDoNotTouch 1
+}
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
