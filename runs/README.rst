@@ -140,3 +140,13 @@ page named in the last column.
      - 0 markers
      - not read
      - Routing
+   * - route-3-eco
+     - b5fbeef
+     - ECO, GDS, whole sign-off
+     - -83.3
+     - -3,121
+     - -11.4 (shift FF)
+     - 0
+     - 0 markers; drc passes
+     - 10,136 (57%)
+     - Routing, ECO on route-3

@@ -315,9 +315,84 @@ ECO now runs pin access on the changed placement, and each net with a pin
 whose preferred access point moved loses its wires and gets new guides
 (commit ae75472). On the unchanged 6_final the refresh moves no access point.
 
+ECO on route-3
+--------------
+
+Run route-3-eco is ``make signoff`` on a clone of commit ae75472, brought
+forward from route-3's views (its stages up to 6_final unchanged), with 8
+routing threads. The ECO took 9,271 s, most of it in detailed routing::
+
+   eco: slew round 1, 168 pins over the limit on the extraction, 40 drivers sized up
+   eco: 56 pins over the slew limit on the extraction after 58 sizings
+   eco: 1 buffers skew the clocks of registers that miss setup
+   eco: 28 early port register leaves trimmed
+   eco: input_stage.coefficients\[65\]_reg/CLK moves to the leaf clkbuf_leaf_9_clk_regs, 8.7 um away
+   eco: 824 of 69209 cells SLVT after repair, 0 swapped back to LVT, 1.2% left
+   eco: scan_en hold -258.3 ps in shift before, 26.8 ps after 20 links at the port
+   eco: 5751 nets changed, 2682 of them lose their wires
+   eco: 9 more nets have a pin whose preferred access point moved; they lose their wires
+   eco: 0 router violations left
+   eco: slow setup -83.5 ps, tns -3141.6 ps, hold -1.4 ps, tns -1.4 ps
+   eco: fast setup 81.0 ps, tns 0.0 ps, hold -6.7 ps, tns -12.7 ps
+
+Setup repair ended at -15.1 ps on the estimate, and hold repair put in 3,014
+buffers. The route met no ``DRT-1231``: its passes left 41,235, 6,321, 4,863
+and 1,236 markers and then none. The worst setup path on the new extraction
+runs from ``wr_ready`` through ``clone10914``, a BUFx4 that setup repair
+cloned and that drives 12 loads in 217.7 ps on its routed wire, into
+``output_stage.wr_data[158]_reg`` (-83.5 ps); no second ECO has run on it.
+
+``make clock-report`` on 7_eco.odb: ``clk`` insertion 354.5 to 488.7 ps (mean
+404.6) at the slow corner and 177.5 to 278.5 ps (mean 210.8) at the fast one;
+``clk`` port registers -21.8 to +7.0 ps of the mean at the slow corner and
+-12.0 to +6.4 ps at the fast one; ``hclk`` port registers within 4.8 ps;
+macro leads 48.9 to 59.0 ps at the fast corner (90.0 to 110.1 ps at the slow
+one); 4,808 hold buffers. The project's other checks passed on the final
+views: withdrawn shapes on 3_place.odb, 5_2_route.odb, 7_eco.odb and
+7_eco.v, the SLVT share, the feed points, the scan shift and reset
+simulations on 7_eco.v, and each check's bad input.
+
+Whole sign-off run
+------------------
+
+The first whole run (``make signoff-run``, -j 8) on these views ended
+``SIGNOFF FAIL``: grid failed because the 58 supply pins of the 29 skew and
+trim buffers were on no net (global_connect leaves a do-not-touch instance
+alone), which also stopped the IR drop check; every other failure was a
+pending row that nothing failed under any more. The ECO now lifts the marks
+while global_connect runs (commit b5fbeef). Its database was brought to that
+commit by the same lines in a session of their own (58 supply pins on no net
+before, none after) rather than by running the ECO again, the DEF written
+again and the GDS streamed again; the rows of the checks that passed left
+signoff/pending. The second whole run (``make build/flow/7_eco.gds`` and
+``make signoff-run`` on commit b5fbeef, 1,418 s at -j 8) is recorded in
+runs/signoff.csv (its figures equal the first run's)::
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 12 pins over; worst _105050_/C 0.4589 ns (at most 0.32)
+   OPEN  slack        30 of 36 items passed
+         fail setup/func/SS: -0.083324 ns (at least 0), wr_ready to output_stage.wr_data[158]_reg/D; 144 of 23165 endpoints miss, by 3.121 ns in all
+         fail hold/func/SS: -0.001439 ns (at least 0), scan_in[2] to output_stage.wr_data[171]_reg/SI; 1 of 23108 endpoints miss
+         fail hold/func/FF: -0.006748 ns (at least 0), input_stage.history_bin[0][10]_reg/QN to input_stage.history_bin[0][13]_reg/SI; 4 of 23108 endpoints miss
+         fail hold/shift/FF: -0.011422 ns (at least 0), setup_data[238] to input_stage.coefficients[238]_reg/D; 97 of 34249 endpoints miss
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 72 of the die's 360 windows; --seed draws others
+         note: 50083 markers lie in 18 rules that stock blocks break too, and are not judged
+   PASS  lvs          7 of 7 items passed
+   PASS  clocks       16 of 16 items passed
+   N/A   antenna      the kit has no antenna rules
+   SIGNOFF OPEN plane_compressor (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Power 54.6 mW (26.2 in the macros, 6.8 in the clock), static drop 1.70%
+(11.9 mV), 72,243 placed cells, 696,571 um of wire.
+
 Not run
 -------
 
-No ECO has finished, so no 7_eco.odb or GDS exists, and the whole sign-off
-run, DRC, LVS, power and IR drop have not run on a routed layout.
+No second ECO pass has run on the routed database, so the setup miss through
+``clone10914``, the shift hold misses from ``setup_data`` and the remaining
+slew misses stand. ``make signoff`` has not run end to end from a clean
+checkout of one commit: the ECO's database above was patched for its supply
+pins instead of rebuilt.
 

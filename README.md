@@ -10,14 +10,17 @@ parameter buffer. Its per-bin state, tails and word counts sit in thirteen
 256x128 shapes with every latency kept. An AHB-Lite slave on the 400 MHz
 fabric clock holds the region settings, counters and overflow interrupt.
 
-![Placement density of place-3](runs/plane_compressor_place_layout.png)
+![Clock wires, cells and macros of route-3 after its ECO](runs/plane_compressor_final_layout.png)
 
-The design is not signed off. The RTL is frozen, and two routes (route-2 and
-route-3) have reached a detailed-routed database with no router marker. The
-ECO on the routed database stopped on both with a router error that the ECO
-now handles, and its reruns had not finished when the runs ended, so no final
-database, GDS or whole sign-off run exists yet. What was reached and every
-miss are listed below, in signoff/pending and in runs/.
+The design is not signed off. Route-3 with its ECO is the first complete
+layout: detailed-routed with no router marker, filled, streamed to GDS, and
+judged by the whole `signoff run` in both modes at every corner (run
+route-3-eco, commit b5fbeef; figures in runs/signoff.csv). Its verdict is
+`SIGNOFF OPEN`: 26 checks pass, slack and electrical are open, and
+antenna (no rules in the kit), frozen, rebuilt, levels, faults and record
+(first recording) do not apply. What is open is setup at the slow corner (-83.3 ps), a few
+picoseconds of hold, and slew on 12 to 40 pins; each stands in
+signoff/pending with its figure and is listed below.
 
 ## RTL freeze
 
@@ -42,10 +45,10 @@ run and the commit that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 937.2 ps | WNS -28.9 ps after the clock tree; -101.0 ps on the detailed routes before the ECO (offset shifts into the merger, and -99.5 ps into the tail macros) | cts-3, route-3 (2185769) |
-| Fabric clock | 2.5 ns | met after the clock tree | cts-2 |
-| Hold | 10 ps uncertainty, SS and FF | +3.9 ps after the clock tree; -62.8 ps at FF on the detailed routes before the ECO (merger into the slot registers) | cts-3, route-3 |
-| Scan shift | 10 ns | +536 ps at synthesis | synth-2 |
+| Core clock | 937.2 ps | WNS -83.3 ps at SS after the ECO (wr_ready through a cloned buffer on a long wire into output_stage.wr_data), 144 endpoints; met at TT (+24.1 ps) and FF | route-3-eco, whole sign-off run (b5fbeef) |
+| Fabric clock | 2.5 ns | met at every corner | route-3-eco, whole sign-off run |
+| Hold | 10 ps uncertainty, every corner | -1.4 ps (func SS), -6.7 ps (func FF, scan-in paths), -11.4 ps (shift FF, setup_data into input_stage.coefficients, 97 endpoints) after the ECO | route-3-eco, whole sign-off run |
+| Scan shift | 10 ns | setup met in shift at every corner; hold as above | route-3-eco, whole sign-off run |
 | Latency, accept to any completed word | at most 10 edges | 10 | bench, `FIGURE latency_cycles` |
 | Same-bin interval x lanes | at most 12 | 2.0 x 6 = 12 | bench, workload run |
 | `LANES` | 6 planned, 4 to 6 accepted | 6 | bench, `FIGURE lanes` |
@@ -54,15 +57,15 @@ run and the commit that gave it.
 | Outline | 1.6:1 at 52% starting utilization | 232.7 x 145.5 um, 1.599:1, 52.0% | place-3 |
 | Line and branch coverage | 90% each | 100% of 403 lines and 168 branches | `signoff run --only coverage` |
 | Mutants | 85% and 70% | 49 of 50 | CI |
-| Scan chains | eight, shift through every one | all eight shift, on the placed and clock-tree netlists | `make scan-sim` |
-| Control outputs after reset | never unknown | known on the synthesized and placed netlists | `make xprop-sim` |
+| Scan chains | eight, shift through every one | all eight shift on the final netlist | `make scan-sim` on 7_eco.v |
+| Control outputs after reset | never unknown | known on the synthesized and final netlists | `make xprop-sim` on 7_eco.v |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | `make check-floorplan` |
-| Equivalence, RTL match, structure, crossings | pass | pass on the clock-tree netlist | sign-off, `--only` on 4_cts |
-| Static IR drop | 3% per rail at 2.0 mW a macro | not run yet | |
-| Clock port registers | within the clocks check's bar of the mean | clk -35.1 to +6.6 ps (SS), -19.7 to +7.1 ps (FF) on the extracted detailed routes, before the ECO's trim | route-3, `make clock-report` |
-| Macro clock lead | about 50 ps (finding 5) | 49.5 to 59.6 ps at FF (90.8 to 110.3 at SS) | route-3, `make clock-report` |
-| Router markers | none | 0 after detailed routing | route-2 (31be93c), route-3 (2185769) |
-| DRC, LVS, antennas | clean | not run yet | |
+| Equivalence, RTL match, structure, crossings, gate simulation | pass | pass on the final netlist | route-3-eco, whole sign-off run |
+| Static IR drop | 3% per rail at 2.0 mW a macro | 1.70% (11.9 mV) at 54.6 mW, 26.2 mW of it in the macros | route-3-eco, whole sign-off run |
+| Clock port registers | within the clocks check's bar of the mean | clk -21.8 to +7.0 ps (SS), -12.0 to +6.4 ps (FF); hclk within 4.8 ps; the clocks check passes | route-3-eco, `make clock-report` and sign-off |
+| Macro clock lead | about 50 ps (finding 5) | 48.9 to 59.0 ps at FF (90.0 to 110.1 at SS) | route-3-eco, `make clock-report` |
+| Router markers | none | 0 after the ECO's detailed route | route-3-eco |
+| DRC, LVS, antennas | clean | DRC passes on the 72 of 360 windows that the deck ran on; 50,083 markers in 18 rules that stock blocks break too are not judged; LVS passes (metal traced, the kit has no LVS deck); antennas not applicable (the kit has no antenna rules) | route-3-eco, whole sign-off run |
 
 The macro's Liberty is the kit's typical-only placeholder view, so every
 figure that rests on it is an estimate.
@@ -77,38 +80,44 @@ Closed: the specification (doc/), the reference model, the RTL (frozen), the
 testbench (ten runs), mutants (49 of 50) and coverage (100%), the constraints
 of both modes, synthesis, floorplan, the power grid from M1 to M9 with its
 feed points at the bump sites, scan swap and eight chains that start and end
-on ungated flops, placement, the clock tree (ungated branch buffers at
-their sinks, macro clocks fed by chains from the clock port, group balance and
-port register trim; run cts-3), global routing without overflow, detailed
-routing without a marker (route-2, route-3),
-and the project's own checks (scan shift and reset simulations, withdrawn
-shapes, SLVT share, floorplan and utilization, clock report), each seen to
-fail on a bad input.
+on ungated flops, placement, the clock tree (run cts-3), global routing
+without overflow, detailed routing and the ECO without a marker, fill, the
+GDS, and the whole sign-off run in both modes at the slow, typical and fast
+corners (route-3-eco): placement, grid, macros, routing, power, IR drop, DRC,
+LVS, corners, parasitics, clocks, sdc, constrained, exceptions, size, equiv,
+rtl, structure, crossings, gatesim, bench, coverage, mutants, design, lock
+and goals pass. The project's own checks (scan shift and reset simulations
+on the final netlist, withdrawn shapes on the placed, routed and final
+databases and the final netlist, SLVT share, feed points, floorplan and
+utilization, clock report) pass, and each is seen to fail on a bad input.
 
 Open:
 
-- The ECO on the routed database. On route-2 and route-3 its detailed route
-  stopped with `DRT-1231` (no access point) on scan enable pins of flops whose
-  nets it had not touched. The ECO now drops those nets' wires and routes
-  again, and leaves branch buffers out of its clock trim; both reruns had not
-  finished when the runs ended (runs/Routing). A pass of the ECO's route costs
-  10 to 25 minutes at 8 threads.
-- So fill on the ECO's database, the GDS and the whole sign-off run in both
-  modes have not run, and hold, power, IR drop, DRC, LVS and antennas are not
-  judged on a final layout; the project's own checks have not run on a final
-  netlist. `make signoff` has not finished once.
-- Timing on route-3's detailed routes, before the ECO: setup -101.0 ps at the
-  slow corner (offset shifts into the merger), -99.5 ps on register paths into
-  the tail macros, whose clock leads by about 100 ps at the slow corner; hold
-  -62.8 ps at the fast corner from the merger into the slot registers, whose
-  trees come out later on the routes than on the placement estimate. The ECO
-  repairs setup and hold, and skews the clocks of groups that still miss
-  setup, but has not finished on either route.
-- The `clk` port registers on route-3's extraction reach 35.1 ps early of the
-  mean at the slow corner; the ECO trims early leaves (ECO_TRIM_EARLY) but has
-  not finished.
+- Setup at the slow corner: -83.3 ps, 144 endpoints, 3.1 ns in all. The
+  worst paths run from `wr_ready` through `clone10914`, a BUFx4 that the
+  ECO's setup repair cloned before its route, which drives 12 loads in
+  217.7 ps on its routed wire, into `output_stage.wr_data`; next is the
+  lane's first-stage adder (-58.0 ps). The repair saw -15.1 ps on its
+  estimate. A second ECO pass on the routed database, sizing that clone and
+  repairing on the new extraction, has not run. TT (+24.1 ps) and FF meet.
+- Hold: -1.4 ps at func SS (one scan-in path), -6.7 ps at func FF (four
+  scan-in paths), and in shift -3.2 ps (SS), -7.0 ps (TT) and -11.4 ps (FF,
+  97 endpoints) from `setup_data` into `input_stage.coefficients`, whose
+  zero minimum input delay in shift the ECO's func-mode hold repair does
+  not see.
+- Slew: 12 pins over 320 ps at SS, 20 at TT, 40 at FF (worst
+  `_105050_/C`, 458.9 ps), on long wires whose drivers the ECO could not
+  size further.
+- The ECO run's database had its supply pins tied by the lines that the ECO
+  now runs (commit b5fbeef) in a session of their own, not by a full rerun of
+  the ECO (runs/Routing); `make signoff` from a clean checkout has therefore
+  not yet run end to end on one commit.
+- Macro clock lead: 48.9 to 59.0 ps at FF against about 50, and 90.0 to
+  110.1 ps at SS, which costs register-to-macro setup at SS (pending row).
+- The clock rule keeps minimum width with double spacing: the M5 and M6
+  width tables allow no double width (pending row).
 - 96 `hclk` port registers (the counter copies that `ahb_rdata` reads) sit
-  behind a clock gate against the plan; they are within 7 ps of the mean
+  behind a clock gate against the plan; they are within 4.8 ps of the mean
   (Design review, open points).
 - One mutant survives: a BUSY that falls when the clear acknowledge is seen
   rather than when it returns low. The specification does not fix that cycle.
@@ -117,7 +126,8 @@ Open:
 - An item whose transfer completes at the first edge of `rst_n` is lost with
   the items in flight (Design review, open points).
 - The cell count is 46% above the plan's estimate, mostly in the 16-entry
-  output queue and the merger's shifters.
+  output queue and the merger's shifters; 72,243 cells are placed after the
+  ECO (57.3% utilization).
 
 ## Tools
 
@@ -152,7 +162,8 @@ placed, routed and final databases and the final netlist, the SLVT share, the
 clock report (insertion delay, skew at the port registers, macro clock lead,
 hold buffers), the feed points against the grid, the scan shift and reset
 simulations on the final netlist, and the bad cases of each check. The
-summary is in `build/signoff_summary.txt`. It takes several hours.
+summary is in `build/signoff_summary.txt`. It takes several hours: the
+ECO alone took 9,271 s on route-3-eco, the whole sign-off run 1,418 s at -j 8.
 
 ## Layout of the repository
 
