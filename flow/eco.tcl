@@ -667,10 +667,10 @@ dict for {name net} $touched {
 puts "eco: [llength $free_boxes] cells new, moved or resized, $swapped swapped in place, [dict size $touched] nets changed, $cleared of them lose their wires"
 
 # Hand the changed placement to the route
-# The routed nets are held while the changed ones route (flow/eco_finish.tcl),
-# once for each attempt, in a session of its own: the router keeps its own
-# copy of the design between calls in one session, and stopped with DRT-0053
-# when a second attempt changed which nets were held.
+# The router routes the unwired nets in its incremental mode
+# (flow/eco_finish.tcl), once for each attempt, in a session of its own,
+# since the router keeps its own copy of the design between calls in one
+# session. The boxes of the changed cells are written for the records.
 set handle [open $::env(ROUTE_BUILD)/7_eco_free.txt w]
 foreach box $free_boxes {
   puts $handle $box

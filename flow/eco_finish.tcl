@@ -15,45 +15,43 @@ set stage $::env(ECO_STAGE)
 set attempt $::env(ECO_ATTEMPT)
 set build $::env(ROUTE_BUILD)
 set reports $build/reports
-set input [expr {$attempt == 1 ? "$build/${stage}_placed.odb" : "$build/${stage}_retry.odb"}]
+# ECO_INPUT is placed for the ECO's placement, retry for the last attempt's
+# route with the nets at its markers unwired.
+set input $build/${stage}_$::env(ECO_INPUT).odb
 read_db $input
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CTS_CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GROUTE_ADJUSTMENT)
 source flow/eco_route.tcl
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Read the boxes of the changed cells
-# Only the first attempt frees held nets by place: a held net with a shape on
-# M1 or M2 over a changed cell routes again, since the cell's new pins and
-# their access vias lie on those layers. A later attempt routes only the nets
-# that the last one's markers named, which that attempt left without wires.
-# On route-3-eco2 the later attempts freed every net within 0.5 um of a marker
-# on any layer as well, and the markers grew from 17 to 29 and then to 2,095
-# (runs/Routing).
-set free_boxes {}
-if {$attempt == 1} {
-  set handle [open $build/${stage}_free.txt]
-  foreach line [split [read $handle] "\n"] {
-    if {[llength $line] == 4} {
-      lappend free_boxes $line
-    } elseif {[string trim $line] ne ""} {
-      utl::error FLW 167 "eco route: unparsed line in ${stage}_free.txt: $line"
-    }
+# Unwire the nets of pins that an earlier attempt found without access
+# The router stops with DRT-1231 at a pin that has no access point, which
+# on route-5's database was the scan enable of a flop that the ECO did not
+# change; with that net unwired it routed on. The stage's loop writes the
+# pins that the router names into ${stage}_no_access.txt.
+set unwired 0
+foreach pin [no_access_pins $build/${stage}_no_access.txt] {
+  lassign $pin inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
+    utl::error FLW 169 "eco route: the router named $inst_name/$pin_name, which is no pin of the design"
   }
-  close $handle
+  set net [$iterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
 }
+puts "eco route: attempt $attempt reads [file tail $input], $unwired nets unwired at pins without access"
 
-# Route the nets without wires, with the rest held
-set layers {M1 M2}
+# Route in the router's incremental mode
+# Global routing gives every net its guides again; the detailed router keeps
+# the wiring that it reads where no marker lies on it.
 set start [clock seconds]
-set held [hold_routed_nets $free_boxes $layers]
-clear_access_points
 global_route -congestion_report_file $reports/${stage}_congestion_$attempt.rpt
 detailed_route -output_drc $reports/${stage}_drc_$attempt.rpt \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 set markers [drt::detailed_route_num_drvs]
-release_routed_nets $held
 puts "eco route: attempt $attempt left $markers markers in [expr {[clock seconds] - $start}] s"
 
 # Drop the nets at each marker and hand them to the next attempt
@@ -71,6 +69,8 @@ if {$markers} {
     if {$net eq "NULL"} {
       utl::error FLW 162 "eco route: the marker names $name, which is no net of the design"
     }
+    # A supply net in a marker keeps its wiring; the signal nets beside it
+    # route again.
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }

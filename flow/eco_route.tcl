@@ -1,117 +1,40 @@
 # Incremental routing of an ECO
 
-# The detailed router rips up and routes again every net of a database that
-# it reads, however few nets an ECO changed: route-3's ECO routed the whole
-# block again (41,235 markers after the first pass, 9,271 s at 8 threads).
-# Here every net that keeps its wiring is held as special wiring, which the
-# router treats as fixed shapes, so that it routes only the nets that lost
-# their wires. A held net that has a shape on M1 or M2 over a changed cell is
-# routed again too, since the new pins and their access vias can collide
-# with it. Held nets get
-# their own wires back afterwards, so their routing is unchanged.
-# flow/eco_finish.tcl runs one attempt a session.
+# The router reads a routed database with its wiring and, in its first
+# iteration, routes the nets that have no wires and repairs what collides
+# with them; the wiring of the other nets stays as it is unless a marker
+# lies on it. Every net stays a regular net, so the router checks its new
+# wires against the old ones by the full rules. flow/eco_finish.tcl runs one
+# attempt a session.
+#
+# This replaces a route in which every unchanged net was held as special
+# wiring: the router then treated the held shapes as fixed blockages and did
+# not hold its new wires to the corner-spacing and end-of-line rules against
+# them, and route-5's ECO, routed so with no marker left, failed the sign-off
+# routing check with 3,032 violations while route-3's 6_final, from which it
+# came, passed the same check (runs/Routing).
 
-# Collect the shapes of a net's wiring
-proc wire_boxes {wire} {
-  set boxes {}
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layer [[$via getBottomLayer] getName]
-        lappend boxes [list via $via $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      } else {
-        set layer [$shape getTechLayer]
-        lappend boxes [list rect $layer [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] \
-          [$shape yMax]]
-      }
-    }
+# Read the pins that a last attempt found without an access point
+# Each line holds one pin, instance and pin name joined by a slash, as the
+# router prints it (DRT-1231).
+proc no_access_pins {file} {
+  set pins {}
+  if {![file exists $file]} {
+    return $pins
   }
-  return $boxes
-}
-
-# Hold every routed net as special wiring, except those over free boxes
-proc hold_routed_nets {free_boxes free_layers} {
-  set held {}
-  set freed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {$line eq ""} {
       continue
     }
-    set boxes [wire_boxes $wire]
-    set over 0
-    foreach box $boxes {
-      lassign $box kind object layer x0 y0 x1 y1
-      if {[lsearch -exact $free_layers $layer] < 0} {
-        continue
-      }
-      foreach free $free_boxes {
-        lassign $free fx0 fy0 fx1 fy1
-        if {$x0 < $fx1 && $x1 > $fx0 && $y0 < $fy1 && $y1 > $fy0} {
-          set over 1
-          break
-        }
-      }
-      if {$over} {
-        break
-      }
+    if {![regexp {^(.+)/([^/]+)$} $line -> inst_name pin_name]} {
+      utl::error FLW 168 "eco route: unparsed line in $file: $line"
     }
-    if {$over} {
-      odb::dbWire_destroy $wire
-      $net clearGuides
-      incr freed
-      continue
-    }
-    set special [odb::dbSWire_create $net ROUTED]
-    foreach box $boxes {
-      lassign $box kind object layer x0 y0 x1 y1
-      if {$kind eq "via"} {
-        set origin [$object getBBox]
-        odb::dbSBox_create $special $object [expr {$x0 - [$origin xMin]}] [expr {$y0 - [$origin yMin]}] NONE
-      } else {
-        odb::dbSBox_create $special $object $x0 $y0 $x1 $y1 NONE
-      }
-    }
-    $wire detach
-    $net setSpecial
-    $net clearGuides
-    lappend held $net $wire $special
+    lappend pins [list $inst_name $pin_name]
   }
-  puts "eco route: [expr {[llength $held] / 3}] nets held, $freed nets over changed cells routed again"
-  return $held
-}
-
-# Give the held nets their own wiring back
-proc release_routed_nets {held} {
-  foreach {net wire special} $held {
-    odb::dbSWire_destroy $special
-    $net clearSpecial
-    $wire attach $net
-  }
-}
-
-# Drop the stored access points
-# With them kept, the router crashed as it wrote its access points back
-# (signal 11 in dbITerm::setAccessPoint) on route-3's ECO database with its
-# nets held. A design read from DEF has none, and routes.
-proc clear_access_points {} {
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-  }
-  foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-  }
+  close $handle
+  return $pins
 }
 
 # Read the nets and boxes of the router's markers

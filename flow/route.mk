@@ -49,26 +49,38 @@ $(ROUTE_STAGES:%=$(ROUTE_BUILD)/%.odb): flow/config.mk
 
 # Each ECO edits the database in its own script, then routes and finishes in
 # flow/eco_finish.tcl, one session for each routing attempt. An attempt that
-# leaves markers writes the nets around them for the next one and exits
-# with status 3.
+# leaves markers unwires the nets that they name, writes the database for
+# the next one and exits with status 3. An attempt that the router stops
+# with DRT-1231 (a pin without an access point) is run again from the same
+# database with the named pins' nets unwired.
 $(ECO_STAGES:%=$(ROUTE_BUILD)/%.odb): flow/config.mk flow/eco_route.tcl flow/eco_finish.tcl
 	@mkdir -p $(ROUTE_LOGS) $(ROUTE_BUILD)/reports
 	@stage=$(basename $(notdir $@)); \
 	echo "route: $$stage.odb by $(ECO_SCRIPT_$(basename $(notdir $@))) and flow/eco_finish.tcl, logs in $(ROUTE_LOGS)"; \
 	cp $(ECO_SCRIPT_$(basename $(notdir $@))) $(ROUTE_LOGS)/$$stage.tcl; \
 	cp flow/eco_finish.tcl $(ROUTE_LOGS)/$${stage}_finish.tcl; \
+	rm -f $(ROUTE_BUILD)/$${stage}_retry.odb $(ROUTE_BUILD)/$${stage}_no_access.txt; \
 	start=$$(date +%s); \
 	$(ROUTE_RUN) $(ROUTE_LOGS)/$$stage.tcl > $(ROUTE_LOGS)/$$stage.log 2>&1 || \
 	  { tail -5 $(ROUTE_LOGS)/$$stage.log; exit 1; }; \
 	grep -h "^eco[0-9]*: .*\(setup\|changed\|hold\)" $(ROUTE_LOGS)/$$stage.log || true; \
-	attempt=1; \
+	attempt=1; input=placed; \
 	while :; do \
-	  status=0; \
-	  ECO_STAGE=$$stage ECO_ATTEMPT=$$attempt $(ROUTE_RUN) $(ROUTE_LOGS)/$${stage}_finish.tcl \
-	    > $(ROUTE_LOGS)/$${stage}_route_$$attempt.log 2>&1 || status=$$?; \
-	  grep -h "^eco route:" $(ROUTE_LOGS)/$${stage}_route_$$attempt.log || true; \
+	  log=$(ROUTE_LOGS)/$${stage}_route_$$attempt.log; status=0; \
+	  ECO_STAGE=$$stage ECO_ATTEMPT=$$attempt ECO_INPUT=$$input $(ROUTE_RUN) $(ROUTE_LOGS)/$${stage}_finish.tcl \
+	    > $$log 2>&1 || status=$$?; \
+	  grep -h "^eco route:" $$log || true; \
 	  if [ $$status -eq 0 ]; then break; fi; \
-	  if [ $$status -ne 3 ]; then tail -5 $(ROUTE_LOGS)/$${stage}_route_$$attempt.log; exit 1; fi; \
+	  if [ $$attempt -ge $(ECO_ROUTE_ATTEMPTS) ]; then tail -5 $$log; exit 1; fi; \
+	  if [ $$status -eq 3 ]; then \
+	    input=retry; \
+	  elif grep -q "^\[ERROR DRT-1231\] Pin .* does not have access point" $$log; then \
+	    sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log \
+	      >> $(ROUTE_BUILD)/$${stage}_no_access.txt; \
+	    echo "eco route: attempt $$attempt stopped at a pin without access point, $$(tail -1 $(ROUTE_BUILD)/$${stage}_no_access.txt)"; \
+	  else \
+	    tail -5 $$log; exit 1; \
+	  fi; \
 	  attempt=$$((attempt + 1)); \
 	done; \
 	echo "route: $$stage.odb took $$(( $$(date +%s) - start )) s"; \
