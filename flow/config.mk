@@ -174,9 +174,12 @@ ECO_SCAN_ENABLE_LINKS = 40
 ECO_SCAN_ENABLE_DRIVER = BUFx6f_ASAP7_75t_L
 ECO_SCAN_ENABLE_LINK = BUFx2_ASAP7_75t_L
 
-# Signal wire estimate of the ECOs, in kohm and fF per um of Steiner tree
+# Signal wire estimate of placement, the tree stage and the ECOs, in kohm
+# and fF per um of Steiner tree
 # Run rc-correlation fitted them on route-3-eco's extraction: vias carry half
-# of the extracted resistance, which the platform's values leave out.
+# of the extracted resistance, which the platform's values leave out. Global
+# routing keeps the platform's layer values, on which it judges about 90 ps
+# harsher than the routed extraction (route-3: -194.1 ps against -101.0 ps).
 WIRE_RC_SIGNAL_RES = 4.82E-02
 WIRE_RC_SIGNAL_CAP = 2.00E-01
 
@@ -194,17 +197,15 @@ ECO2_EARLY_GATE = capture.beat_gate.icg
 ECO2_EARLY_LEVELS = 4
 
 # ECO routing
-# Routed nets are held while the changed ones route. A held net with a shape
-# on M1 or M2 within ECO_ROUTE_CELL_MARGIN um of a changed cell is routed
-# again. An attempt that leaves markers hands the nets that they name, and
-# only those, to the next, for at most ECO_ROUTE_ATTEMPTS attempts of
-# ECO_ROUTE_END_ITERATION router iterations. Markers against held shapes
-# stopped falling after about ten iterations (7 to 4 and 28 to 20 from the
-# 10th to the 20th on route-3-eco's database), so later ones are left to the
-# next attempt.
+# The router works in its incremental mode on the routed database: it routes
+# the nets that the ECO unwired and repairs what their wires break, for
+# ECO_ROUTE_END_ITERATION iterations an attempt. An attempt that leaves
+# markers unwires the nets that they name for the next one, for at most
+# ECO_ROUTE_ATTEMPTS attempts. ECO_ROUTE_CELL_MARGIN um around each changed
+# cell is written with the ECO's placement for the records.
 ECO_ROUTE_CELL_MARGIN = 0.1
-ECO_ROUTE_END_ITERATION = 10
-ECO_ROUTE_ATTEMPTS = 5
+ECO_ROUTE_END_ITERATION = 30
+ECO_ROUTE_ATTEMPTS = 4
 
 # Routing
 GROUTE_ADJUSTMENT = $(ROUTING_ADJUSTMENT)

@@ -11,6 +11,11 @@ read_sdc $::env(FUNC_SDC)
 
 # Estimate clock wires on M5
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Signal wires take the values fitted to route-3-eco's extraction (runs,
+# Wire estimate correlation): the platform's 32.32 ohm/um leaves out the
+# vias, which carry half of the routed resistance, and made the stages before
+# routing judge setup about 60 ps kind at the worst endpoint.
+set_wire_rc -signal -resistance $::env(WIRE_RC_SIGNAL_RES) -capacitance $::env(WIRE_RC_SIGNAL_CAP)
 set_wire_rc -clock -layer M5
 
 # Keep signals on M2 to M7
