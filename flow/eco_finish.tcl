@@ -34,7 +34,7 @@ foreach pin [no_access_pins $build/${stage}_no_access.txt] {
   lassign $pin inst_name pin_name
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
-    utl::error FLW 169 "eco route: the router named $inst_name/$pin_name, which is no pin of the design"
+    utl::error FLW 174 "eco route: the router named $inst_name/$pin_name, which is no pin of the design"
   }
   set net [$iterm getNet]
   if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -29,7 +29,7 @@ proc no_access_pins {file} {
       continue
     }
     if {![regexp {^(.+)/([^/]+)$} $line -> inst_name pin_name]} {
-      utl::error FLW 168 "eco route: unparsed line in $file: $line"
+      utl::error FLW 173 "eco route: unparsed line in $file: $line"
     }
     lappend pins [list $inst_name $pin_name]
   }
