@@ -25,21 +25,30 @@ source flow/eco_route.tcl
 set block [ord::get_db_block]
 
 # Unwire the nets of pins that an earlier attempt found without access
-# The router stops with DRT-1231 at a pin that has no access point, which
-# on route-5's database was the scan enable of a flop that the ECO did not
-# change; with that net unwired it routed on. The stage's loop writes the
-# pins that the router names into ${stage}_no_access.txt.
+# The router stops with DRT-1231 at a pin that has no access point. On
+# route-5's ECO placement it did so at the SE pins of three SDFHx1 flops far
+# from any changed cell, one an attempt, on scan enable nets that kept their
+# wiring; with the named net unwired it routed past that pin. The stage's
+# loop writes the pins that the router names into ${stage}_no_access.txt,
+# and every net on that pin of that cell is unwired here, so that one
+# attempt covers the pin's other instances.
 set unwired 0
 foreach pin [no_access_pins $build/${stage}_no_access.txt] {
   lassign $pin inst_name pin_name
   set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
     utl::error FLW 174 "eco route: the router named $inst_name/$pin_name, which is no pin of the design"
   }
-  set net [$iterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unwired
+  set master [$inst getMaster]
+  foreach other [$block getInsts] {
+    if {[$other getMaster] ne $master} {
+      continue
+    }
+    set net [[$other findITerm $pin_name] getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
   }
 }
 puts "eco route: attempt $attempt reads [file tail $input], $unwired nets unwired at pins without access"
@@ -55,10 +64,8 @@ set markers [drt::detailed_route_num_drvs]
 puts "eco route: attempt $attempt left $markers markers in [expr {[clock seconds] - $start}] s"
 
 # Drop the nets at each marker and hand them to the next attempt
+# The stage's loop stops after ECO_ROUTE_ATTEMPTS attempts that leave markers.
 if {$markers} {
-  if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
-    utl::error FLW 161 "eco route: $markers markers left after $attempt attempts"
-  }
   lassign [marker_report $reports/${stage}_drc_$attempt.rpt] names boxes
   foreach name $names {
     # The report leaves out the escapes that the database keeps in names

@@ -47,6 +47,10 @@ $(ROUTE_STAGES:%=$(ROUTE_BUILD)/%.odb): flow/config.mk
 	echo "route: $(notdir $@) took $$(( $$(date +%s) - start )) s"; \
 	grep -h "^[a-z]*: .*\(setup\|overflow\|violations\|SLVT\)" $(ROUTE_LOGS)/$(basename $(notdir $@)).log || true
 
+# An ECO attempt that the router stops at a pin without access point runs
+# again at most this many times (below).
+ECO_ROUTE_ACCESS_RETRIES = 6
+
 # Each ECO edits the database in its own script, then routes and finishes in
 # flow/eco_finish.tcl, one session for each routing attempt. An attempt that
 # leaves markers unwires the nets that they name, writes the database for
@@ -64,17 +68,21 @@ $(ECO_STAGES:%=$(ROUTE_BUILD)/%.odb): flow/config.mk flow/eco_route.tcl flow/eco
 	$(ROUTE_RUN) $(ROUTE_LOGS)/$$stage.tcl > $(ROUTE_LOGS)/$$stage.log 2>&1 || \
 	  { tail -5 $(ROUTE_LOGS)/$$stage.log; exit 1; }; \
 	grep -h "^eco[0-9]*: .*\(setup\|changed\|hold\)" $(ROUTE_LOGS)/$$stage.log || true; \
-	attempt=1; input=placed; \
+	attempt=1; input=placed; access=0; retries=0; \
 	while :; do \
 	  log=$(ROUTE_LOGS)/$${stage}_route_$$attempt.log; status=0; \
 	  ECO_STAGE=$$stage ECO_ATTEMPT=$$attempt ECO_INPUT=$$input $(ROUTE_RUN) $(ROUTE_LOGS)/$${stage}_finish.tcl \
 	    > $$log 2>&1 || status=$$?; \
 	  grep -h "^eco route:" $$log || true; \
 	  if [ $$status -eq 0 ]; then break; fi; \
-	  if [ $$attempt -ge $(ECO_ROUTE_ATTEMPTS) ]; then tail -5 $$log; exit 1; fi; \
 	  if [ $$status -eq 3 ]; then \
+	    retries=$$((retries + 1)); \
+	    if [ $$retries -ge $(ECO_ROUTE_ATTEMPTS) ]; then \
+	      echo "eco route: markers left after $$retries routing attempts"; exit 1; fi; \
 	    input=retry; \
 	  elif grep -q "^\[ERROR DRT-1231\] Pin .* does not have access point" $$log; then \
+	    access=$$((access + 1)); \
+	    if [ $$access -gt $(ECO_ROUTE_ACCESS_RETRIES) ]; then tail -5 $$log; exit 1; fi; \
 	    sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log \
 	      >> $(ROUTE_BUILD)/$${stage}_no_access.txt; \
 	    echo "eco route: attempt $$attempt stopped at a pin without access point, $$(tail -1 $(ROUTE_BUILD)/$${stage}_no_access.txt)"; \
