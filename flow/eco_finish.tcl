@@ -24,42 +24,34 @@ set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GROUTE_ADJUSTME
 source flow/eco_route.tcl
 set block [ord::get_db_block]
 
-# Unwire the nets of pins that an earlier attempt found without access
-# The router stops with DRT-1231 at a pin that has no access point. On
-# route-5's ECO placement it did so at the SE pins of three SDFHx1 flops far
-# from any changed cell, one an attempt, on scan enable nets that kept their
-# wiring; with the named net unwired it routed past that pin. The stage's
-# loop writes the pins that the router names into ${stage}_no_access.txt,
-# and every net on that pin of that cell is unwired here, so that one
-# attempt covers the pin's other instances.
+# Route every net again, or in the router's incremental mode
+# With ECO_ROUTE_FULL=1 every signal net loses its wires and the router
+# routes the whole block as the detailed route stage does. In the
+# incremental mode it keeps the wiring that it reads where no marker lies on
+# it and routes the nets that the ECO unwired. On route-5's ECO placement the
+# incremental mode stopped with DRT-1231 (a pin without access point) at
+# pins of flops far from any changed cell, in its first pass and, with those
+# nets unwired, in its third (run eco-native-1, runs/Routing); the stage's
+# loop follows such an attempt with a whole route.
+set full [expr {[info exists ::env(ECO_ROUTE_FULL)] && $::env(ECO_ROUTE_FULL)}]
 set unwired 0
-foreach pin [no_access_pins $build/${stage}_no_access.txt] {
-  lassign $pin inst_name pin_name
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-    utl::error FLW 174 "eco route: the router named $inst_name/$pin_name, which is no pin of the design"
-  }
-  set master [$inst getMaster]
-  foreach other [$block getInsts] {
-    if {[$other getMaster] ne $master} {
-      continue
-    }
-    set net [[$other findITerm $pin_name] getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+if {$full} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr unwired
     }
   }
 }
-puts "eco route: attempt $attempt reads [file tail $input], $unwired nets unwired at pins without access"
+puts "eco route: attempt $attempt reads [file tail $input], [expr {$full ? "routes every net, $unwired unwired" : "routes incrementally"}]"
 
-# Route in the router's incremental mode
-# Global routing gives every net its guides again; the detailed router keeps
-# the wiring that it reads where no marker lies on it.
+# Pin access comes first, as in the global route stage, so that the guides
+# cover the access points that the detailed router will use.
 set start [clock seconds]
+pin_access
 global_route -congestion_report_file $reports/${stage}_congestion_$attempt.rpt
 detailed_route -output_drc $reports/${stage}_drc_$attempt.rpt \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+  -droute_end_iter [expr {$full ? $::env(DROUTE_END_ITERATION) : $::env(ECO_ROUTE_END_ITERATION)}] -verbose 1
 set markers [drt::detailed_route_num_drvs]
 puts "eco route: attempt $attempt left $markers markers in [expr {[clock seconds] - $start}] s"
 

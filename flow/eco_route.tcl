@@ -14,29 +14,6 @@
 # routing check with 3,032 violations while route-3's 6_final, from which it
 # came, passed the same check (runs/Routing).
 
-# Read the pins that a last attempt found without an access point
-# Each line holds one pin, instance and pin name joined by a slash, as the
-# router prints it (DRT-1231).
-proc no_access_pins {file} {
-  set pins {}
-  if {![file exists $file]} {
-    return $pins
-  }
-  set handle [open $file]
-  foreach line [split [read $handle] "\n"] {
-    set line [string trim $line]
-    if {$line eq ""} {
-      continue
-    }
-    if {![regexp {^(.+)/([^/]+)$} $line -> inst_name pin_name]} {
-      utl::error FLW 173 "eco route: unparsed line in $file: $line"
-    }
-    lappend pins [list $inst_name $pin_name]
-  }
-  close $handle
-  return $pins
-}
-
 # Read the nets and boxes of the router's markers
 proc marker_report {file} {
   set handle [open $file]

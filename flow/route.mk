@@ -47,31 +47,33 @@ $(ROUTE_STAGES:%=$(ROUTE_BUILD)/%.odb): flow/config.mk
 	echo "route: $(notdir $@) took $$(( $$(date +%s) - start )) s"; \
 	grep -h "^[a-z]*: .*\(setup\|overflow\|violations\|SLVT\)" $(ROUTE_LOGS)/$(basename $(notdir $@)).log || true
 
-# An ECO attempt that the router stops at a pin without access point runs
-# again at most this many times (below).
-ECO_ROUTE_ACCESS_RETRIES = 6
+# The ECO's route: 1 to start in the router's incremental mode, 0 to route
+# every net again as the detailed route stage does. The incremental mode
+# stopped with DRT-1231 on route-5's ECO placement in every trial, at pins
+# of flops that the ECO had not touched (run eco-native-1, runs/Routing).
+ECO_ROUTE_INCREMENTAL = 0
 
 # Each ECO edits the database in its own script, then routes and finishes in
 # flow/eco_finish.tcl, one session for each routing attempt. An attempt that
 # leaves markers unwires the nets that they name, writes the database for
 # the next one and exits with status 3. An attempt that the router stops
 # with DRT-1231 (a pin without an access point) is run again from the same
-# database with the named pins' nets unwired.
+# database with every net routed from scratch, once.
 $(ECO_STAGES:%=$(ROUTE_BUILD)/%.odb): flow/config.mk flow/eco_route.tcl flow/eco_finish.tcl
 	@mkdir -p $(ROUTE_LOGS) $(ROUTE_BUILD)/reports
 	@stage=$(basename $(notdir $@)); \
 	echo "route: $$stage.odb by $(ECO_SCRIPT_$(basename $(notdir $@))) and flow/eco_finish.tcl, logs in $(ROUTE_LOGS)"; \
 	cp $(ECO_SCRIPT_$(basename $(notdir $@))) $(ROUTE_LOGS)/$$stage.tcl; \
 	cp flow/eco_finish.tcl $(ROUTE_LOGS)/$${stage}_finish.tcl; \
-	rm -f $(ROUTE_BUILD)/$${stage}_retry.odb $(ROUTE_BUILD)/$${stage}_no_access.txt; \
+	rm -f $(ROUTE_BUILD)/$${stage}_retry.odb; \
 	start=$$(date +%s); \
 	$(ROUTE_RUN) $(ROUTE_LOGS)/$$stage.tcl > $(ROUTE_LOGS)/$$stage.log 2>&1 || \
 	  { tail -5 $(ROUTE_LOGS)/$$stage.log; exit 1; }; \
 	grep -h "^eco[0-9]*: .*\(setup\|changed\|hold\)" $(ROUTE_LOGS)/$$stage.log || true; \
-	attempt=1; input=placed; access=0; retries=0; \
+	attempt=1; input=placed; full=$(if $(filter 1,$(ECO_ROUTE_INCREMENTAL)),0,1); retries=0; \
 	while :; do \
 	  log=$(ROUTE_LOGS)/$${stage}_route_$$attempt.log; status=0; \
-	  ECO_STAGE=$$stage ECO_ATTEMPT=$$attempt ECO_INPUT=$$input $(ROUTE_RUN) $(ROUTE_LOGS)/$${stage}_finish.tcl \
+	  ECO_STAGE=$$stage ECO_ATTEMPT=$$attempt ECO_INPUT=$$input ECO_ROUTE_FULL=$$full $(ROUTE_RUN) $(ROUTE_LOGS)/$${stage}_finish.tcl \
 	    > $$log 2>&1 || status=$$?; \
 	  grep -h "^eco route:" $$log || true; \
 	  if [ $$status -eq 0 ]; then break; fi; \
@@ -80,12 +82,9 @@ $(ECO_STAGES:%=$(ROUTE_BUILD)/%.odb): flow/config.mk flow/eco_route.tcl flow/eco
 	    if [ $$retries -ge $(ECO_ROUTE_ATTEMPTS) ]; then \
 	      echo "eco route: markers left after $$retries routing attempts"; exit 1; fi; \
 	    input=retry; \
-	  elif grep -q "^\[ERROR DRT-1231\] Pin .* does not have access point" $$log; then \
-	    access=$$((access + 1)); \
-	    if [ $$access -gt $(ECO_ROUTE_ACCESS_RETRIES) ]; then tail -5 $$log; exit 1; fi; \
-	    sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log \
-	      >> $(ROUTE_BUILD)/$${stage}_no_access.txt; \
-	    echo "eco route: attempt $$attempt stopped at a pin without access point, $$(tail -1 $(ROUTE_BUILD)/$${stage}_no_access.txt)"; \
+	  elif [ $$full -eq 0 ] && grep -q "^\[ERROR DRT-1231\] Pin .* does not have access point" $$log; then \
+	    full=1; \
+	    echo "eco route: attempt $$attempt stopped at a pin without access point, the next routes every net"; \
 	  else \
 	    tail -5 $$log; exit 1; \
 	  fi; \
