@@ -280,3 +280,33 @@ page named in the last column.
      - 45,472 after pass 1, stopped
      - n/a
      - Routing, hold margin of 15 ps
+   * - eco-native-1
+     - dfaaff3, c7607b1, 28f51b5
+     - route-5's ECO placement routed in the router's incremental mode, five attempts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - DRT-1231 in every attempt (pass 1 or 3); 11,547 and 914 markers after passes 1 and 2 of attempt 4
+     - n/a
+     - Routing, ECO route in the router's incremental mode
+   * - eco-full-1
+     - 28f51b5
+     - route-5's ECO placement, every net routed again, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0; the rule taken off 3 clock nets
+     - 7,727 by 50% of pass 1, stopped
+     - n/a
+     - Routing, whole route of an ECO
+   * - clean-2
+     - df0dd59 to 6_final, then 28f51b5
+     - clean make signoff, fitted wire values at placement and the tree; 6_final
+     - -65.5 (6_final)
+     - -1,948.1
+     - -34.8 (FF)
+     - 0
+     - 0 after 8 passes (33,743 after pass 1)
+     - 19,252
+     - Wire estimate correlation, placement and tree stage on the fitted values

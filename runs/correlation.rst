@@ -265,13 +265,74 @@ extraction, +108.7 ps on the platform's values and +65.5 ps on the
 recommended ones, since no single value sees such a detour. On these values
 placement would have seen about 40 ps more to repair.
 
+Placement and tree stage on the fitted values (run clean-2)
+-----------------------------------------------------------
+
+Commit df0dd59 sets ``WIRE_RC_SIGNAL_RES`` and ``WIRE_RC_SIGNAL_CAP`` in
+global placement, detailed placement and the tree stage as well as in the
+ECOs. Run clean-2 is ``make signoff`` on a clean clone of that commit (empty
+build folder, 4 flow threads, 8 route threads); the commits that followed it
+into the clone change only the ECO route's scripts, which no stage up to
+6_final reads (runs/Routing). Against route-3 (the platform's values up to
+the tree; run clean-1 repeated route-3 exactly), from the stage logs, setup
+at SS in func mode and hold at the corner named:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage, figure
+     - route-3 (platform's values)
+     - clean-2 (fitted values)
+   * - Global placement, estimate (ps)
+     - -163.1
+     - -168.1
+   * - Detailed placement after repair, estimate (ps)
+     - -1.8 (TNS -1.9)
+     - -4.7 (TNS -10.8)
+   * - Tree stage, estimate: setup SS / hold SS / hold FF (ps)
+     - -28.9 / +7.5 / +3.9
+     - -28.6 / +7.7 / +4.7
+   * - Hold buffers of the tree stage (endpoints)
+     - 1,794 (1,352)
+     - 1,767 (1,227)
+   * - Global route before repair: setup SS / hold FF (ps)
+     - -311.8 / -128.3
+     - -109.1 / -69.3
+   * - Global route after repair: setup SS (TNS) / hold FF (ps)
+     - -194.1 (-3,365.5) / -59.7
+     - -37.4 (-249.6) / -42.2
+   * - Detailed route markers after passes 0, 1, 2
+     - 35,411, 5,184, 4,072
+     - 33,743, 5,213, 4,071
+   * - Detailed route time at 8 threads (s)
+     - 6,973
+     - 7,408
+   * - 6_final on its extraction: setup SS (TNS) (ps)
+     - -101.0 (-3,750.9)
+     - -65.5 (-1,948.1)
+   * - 6_final on its extraction: hold SS / hold FF (TNS) (ps)
+     - -30.2 / -62.8 (-10,588.5)
+     - -20.1 / -34.8 (-2,825.1)
+   * - Cell area at 6_final (um2)
+     - 19,167
+     - 19,252
+
+The fitted values let the placement stages repair against wires that come
+out near what the router builds: the global route's estimate, which was 210
+ps worse than the tree's on the platform's values, is now within 81 ps of
+it, and the routed block misses setup by 35.5 ps less and hold at FF by 28.0
+ps less, for 85 um2 (0.4%) more cells. The setup miss moved: route-3's worst
+path ran into ``merger.words[284]`` through a detoured two-pin net, and
+clean-2's runs from ``offset.second_shift[0]_reg`` through ``place8670``, a
+BUFx24 with 131 loads, whose wire to ``_091041_/A`` takes 159.8 ps, into
+``merger.words[55]_reg`` (-65.5 ps; from reports/6_final_setup.rpt). A net
+of that many loads is buffered for slew and capacitance alone, since no
+fanout limit is set; that is the next cause to take to placement.
+
 Not run
 -------
 
-- The flow has not run with the new values, so how repair at placement, the
-  tree stage and the ECO respond (cells, SLVT share, hold buffers) is open.
-  The tree stage balances on estimated leaf wires, which take the signal
-  values, so its balance and skew steps will move.
 - The per-layer values were not timed on global routes; the run used only the
   placement estimate, which reads no per-layer values.
 - Only setup at SS in func mode was correlated. Hold, the typical and fast

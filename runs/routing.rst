@@ -628,7 +628,7 @@ Changes that follow (commit 59209c5)
   nets in that run.
 
 First ECO on route-3's 6_final (run route-5)
----------------------------------------------
+--------------------------------------------
 
 Run route-5 is the first ECO of commit 59209c5 on route-3's 6_final (the same
 database that a clean build repeats; see below), at 8 routing threads with a
@@ -670,7 +670,7 @@ repair hold to ``HOLD_MARGIN`` (5 ps) again (commits cd2a32b and 4214491).
 The hold that the second ECO's route loses against its estimate stays open.
 
 Sign-off of route-5's first ECO (run route-5-signoff)
-------------------------------------------------------
+-----------------------------------------------------
 
 The whole ``signoff run`` judged route-5's 7_eco views (``-D final=7_eco``,
 4 threads, commit 4214491, its own output folder). Its timing is the best
@@ -769,9 +769,94 @@ no sign-off has judged the second ECO, and ``make signoff`` has still not
 run to its verdict from a clean checkout. Its route would meet the same
 fault as route-5's (above), since it holds the unchanged nets the same way.
 
+ECO route in the router's incremental mode (run eco-native-1)
+-------------------------------------------------------------
+
+The held-net route is gone (commit dfaaff3): every net stays a regular net,
+and the ECO's route runs the router on the ECO's placement with the
+unchanged nets' wiring in place, so that the router checks its new wires
+against the old ones by its full rules. Run eco-native-1 tried that on
+route-5's ECO placement (7_eco_placed.odb of route-3's 6_final with the
+first ECO of commit 4214491: 1,545 changed cells, 3,110 nets without wires),
+at 8 threads, with ``flow/eco_finish.tcl`` run by hand one attempt at a time
+(30 router iterations an attempt) while run clean-2 routed beside it. The
+attempts, from their logs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Attempt
+     - What the router did
+   * - 1: as committed in dfaaff3
+     - ``[ERROR DRT-1231] Pin output_stage.slots\[8\].held\[37\]_reg/SE
+       does not have access point`` at the start of its first pass; it
+       stopped after 20% of that pass (about 9 minutes in all)
+   * - 2: that pin's net unwired (net8338, 34 SE pins, driven by a BUFx24)
+     - 1,975 markers by 30% of the first pass, then DRT-1231 at
+       ``merger.words\[22\]_reg/SE`` and
+       ``output_stage.slots\[1\].held\[230\]_reg/SE``; stopped after 50%
+   * - 3: as 1, with the stored access points dropped first
+     - DRT-1231 at the same SE pin as attempt 1
+   * - 4: every net on an SDFHx1 SE pin unwired (377 nets), commit c7607b1
+     - passes 0 and 1 left 11,547 and 914 markers (about 25 and 22 minutes);
+       at the start of pass 2 DRT-1231 at
+       ``output_stage.slots\[12\].held\[164\]_reg/SI`` and
+       ``output_stage.slots\[2\].held\[177\]_reg/D``; stopped
+   * - 5: as 1, with ``pin_access`` ahead of the global route, as the
+       global route stage runs it
+     - DRT-1231 at the same SE pin as attempt 1
+
+The five flops kept their cell, place and orientation from 6_final
+(read from both databases). ``held[37]_reg`` and
+``held[230]_reg`` have no changed cell in their row within 1 um or over them
+in the rows above and below (``held[37]_reg``'s neighbours ``_085956_``,
+``hold9648``, ``place8097`` and ``place5340`` sit where 6_final had them);
+``merger.words[22]_reg`` has one in the row above (``place4603``, BUFx2 to
+BUFx4f), and the neighbours of the flops of the SI and D pins were not
+read. Their nets kept
+their wiring: the SE nets are scan enable nets of about 30 pins, and those
+of the SI and D pins (``net8864`` from ``hold8865``, ``_060414_`` from
+``_075593_``) are two-pin nets. The router's
+incremental mode therefore loses access points on pins of untouched flops
+once it rips up their nets, which it does in any pass near a marker; what it
+keeps from a routed database that makes it do so was not found. The pin
+access step itself reported no pin without an access point
+(``#stdCellPinNoAp = 0``) in each attempt.
+
+Since no attempt reached its end, the flow now routes every net of an ECO
+again, as the detailed route stage does (commit 28f51b5,
+``ECO_ROUTE_INCREMENTAL = 0`` in flow/route.mk): the ECO's session unwires
+every signal net, runs pin access and a global route, and the router runs
+up to ``DROUTE_END_ITERATION`` iterations. The incremental mode stays
+behind that setting; an attempt in it that the router stops with DRT-1231
+is followed by a whole route. A whole route costs about as much as the
+detailed route stage (6,973 to 7,408 s at 8 threads) where the held route
+took 67 minutes for route-5's first ECO, so the ECO's route is no longer
+incremental, and each last fix costs a route.
+
+Whole route of an ECO (run eco-full-1, stopped)
+-----------------------------------------------
+
+A first try of that whole route on the same placement (commit 28f51b5's
+``flow/eco_finish.tcl`` by hand, 8 threads) ran pin access in 3 minutes;
+its global route then took about 25 minutes and took the double-spacing
+rule off three clock nets to relieve congestion::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_leaf_5_clk
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_output_stage.slots\[3\].gate.gated_clk
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_output_stage.slots\[15\].gate.gated_clk
+
+The global route stage of route-3 and clean-2 took none off, on the same
+block before the ECO's 1,545 changed cells. The router's first pass reached
+50% with 7,727 markers in 8.5 minutes, and the run was stopped there to give
+run clean-2 the cores. Whether the three clock nets without their rule pass
+sign-off was not seen.
+
 Not run
 -------
 
 No sign-off has judged the second ECO: run clean-1 was stopped in its route
-(above), and route-3-eco2b was timed on its own extraction alone. The
-router's incremental mode after the held route is not part of the flow.
+(above), and route-3-eco2b was timed on its own extraction alone. No ECO
+routed by the router's incremental mode or by a whole route has been judged
+by sign-off.
