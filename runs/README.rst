@@ -308,5 +308,15 @@ page named in the last column.
      - -34.8 (FF)
      - 0
      - 0 after 8 passes (33,743 after pass 1)
-     - 19,252
+     - 9,989 (clean-2-6final)
      - Wire estimate correlation, placement and tree stage on the fitted values
+   * - clean-2-6final
+     - df0dd59 (stages to 6_final)
+     - whole sign-off of clean-2's 6_final, SIGNOFF FAIL (clocks, record), slack and electrical open
+     - -65.5
+     - -1,946 (111 endpoints)
+     - -34.8 (FF); -242.8 (shift, scan_en)
+     - 0
+     - routing, drc and lvs pass
+     - 9,989 (sign-off)
+     - Routing, sign-off of clean-2's 6_final

@@ -853,6 +853,43 @@ block before the ECO's 1,545 changed cells. The router's first pass reached
 run clean-2 the cores. Whether the three clock nets without their rule pass
 sign-off was not seen.
 
+Sign-off of clean-2's 6_final (run clean-2-6final)
+--------------------------------------------------
+
+The whole ``signoff run`` judged clean-2's 6_final (``-D final=6_final``, 4
+threads, own output folder, in the clean clone; 1,871 s), the routed block
+before any ECO, on the fitted wire values at placement::
+
+   PASS  routing      6 of 6 items passed, 1127 s
+   PASS  drc          3 of 3 items passed, 1859 s
+   PASS  lvs          7 of 7 items passed, 161 s
+   OPEN  slack        29 of 36 items passed, 955 s
+         fail setup/func/SS: -0.065528 ns (at least 0), offset.second_shift[0]_reg/QN to merger.words[55]_reg/D; 111 of 23165 endpoints miss, by 1.946 ns in all
+         fail hold/func/FF: -0.034804 ns (at least 0), output_stage.slots[8].held[280]_reg/QN to output_stage.slots[8].held[7]_reg/SI; 423 of 23108 endpoints miss, by 2.811 ns in all
+         fail hold/shift/SS: -0.24282 ns (at least 0), scan_en to counters.count_dropped[30]_reg/SE; 314 of 34249 endpoints miss, by 19.83 ns in all
+   OPEN  electrical   6 of 13 items passed, 955 s
+         fail slew/func/SS: 19 pins over; worst _072192_/B2 0.4094 ns (at most 0.32), place8924/A 0.4093 ns (at most 0.32)
+         fail slew/func/FF: 32 pins over; worst _091321_/A1 0.3464 ns (at most 0.32), _091339_/A 0.3464 ns (at most 0.32)
+   FAIL  clocks       14 of 16 items passed, 1751 s
+         fail slew/func/TT: 67.104 ps (at most 60), fabric.clear_crossing.clear_size_word[0]_reg/CLK; 2 of 11097 pins over
+   FAIL  record       20 of 23 items passed, 0 s
+   SIGNOFF FAIL plane_compressor (not signed off): 25 passed; failed: clocks, record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A routed block straight from the detailed route stage passes routing, the
+deck and LVS, as route-3's did. What fails is what the ECOs are there to
+mend: setup and hold, the scan enable's hold in shift (the first ECO
+buffers ``scan_en`` at the port), slew on long wires, and two clock pins
+over 60 ps of slew at TT (the first ECO's clock slew rounds). The record
+check fails on the bench's steady start (below), the hold figure and the
+wire length, each against route-3-eco's record.
+
+The bench's steady start moved from 497 to 507 ns with commit dfc55b3. That
+commit makes the bench read STATUS in every hclk cycle while it waits for
+BUSY to fall, with four reads in flight, and drain the reads still in
+flight once BUSY reads 0; the wait before the steady traffic therefore ends
+about four hclk cycles (10 ns) later. This is read from the change, not
+measured by a run of the bench before and after it.
+
 Not run
 -------
 
