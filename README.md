@@ -12,27 +12,30 @@ fabric clock holds the region settings, counters and overflow interrupt.
 
 ![Clock wires, cells and macros of route-5's first ECO (run route-5-signoff, commit 4214491)](runs/plane_compressor_final_layout.png)
 
-The design is not signed off. Two layouts have been judged by the whole
+The design is not signed off. The latest layouts judged by the whole
 `signoff run`, in both modes at every corner:
 
+- Run clean-2's 6_final (`make signoff` on a clean clone; placement and the
+  tree stage on the fitted wire values of commit df0dd59; judged with
+  `-D final=6_final`, run clean-2-6final): `SIGNOFF FAIL`. Routing, the deck
+  and LVS pass. Setup -65.5 ps at SS (111 endpoints), hold -34.8 ps at FF
+  and -242.8 ps in shift on `scan_en` (which the first ECO buffers), slew on
+  19 to 32 pins, and two clock pins over the clock slew limit at TT: the
+  block before its ECOs. Route-3's 6_final missed setup by -101.0 ps and hold
+  at FF by -62.8 ps.
+- Route-5's first ECO (run route-5-signoff, commit 4214491): `SIGNOFF FAIL`,
+  setup -44.6 ps, hold -11.4 ps at FF, but 3,032 router-rule violations, 865
+  deck errors and one short from the held-net ECO route, which is no longer
+  in the flow (runs/Routing).
 - Route-3 with its first ECO (run route-3-eco, commit b5fbeef; figures in
-  runs/signoff.csv): `SIGNOFF OPEN`. Slack (setup -83.3 ps at SS, hold to
-  -11.4 ps) and electrical (slew on 12 to 40 pins) are open and stand in
-  signoff/pending; every other check passes or does not apply.
-- The same routed database with the current first ECO (run route-5-signoff,
-  commit 4214491, `-D final=7_eco`): `SIGNOFF FAIL`. Its timing is the best
-  yet (setup -44.6 ps at SS, hold -11.4 ps at FF, slew over by at most
-  4.6 ps on 3 to 14 pins), but its route breaks the router's corner-spacing
-  and end-of-line rules in 3,032 places, the deck's in 865 and LVS once
-  (a short), because the ECO's incremental route holds the unchanged nets as
-  special wiring, against which the router does not check those rules
-  (runs/Routing).
+  runs/signoff.csv): `SIGNOFF OPEN`, setup -83.3 ps, hold -11.4 ps, slew on
+  12 to 40 pins.
 
-The second ECO's views, which `make signoff` judges, share that routing
-fault, and no sign-off has judged them. `make signoff` has not yet run to its
-verdict from a clean checkout: run clean-1 rebuilt everything up to 6_final
-exactly as route-3 and was stopped in the second ECO's route (Full build and
-sign-off, below).
+The ECOs now route every net again, as the detailed route stage does
+(commit 28f51b5): the held-net route hid violations from the router, and the
+router's incremental mode stopped with DRT-1231 at pins of untouched flops
+in every trial (runs/Routing). Run clean-2 is in its first ECO's route;
+`make signoff` has not yet run to its verdict from a clean checkout.
 
 ## RTL freeze
 
@@ -57,7 +60,7 @@ run and the commit that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 937.2 ps | WNS -44.6 ps at SS after the first ECO (wr_ready into output_stage.wr_data[211]), 73 endpoints; -83.3 ps on route-3-eco | route-5-signoff, whole sign-off run (4214491); route-3-eco (b5fbeef) |
+| Core clock | 937.2 ps | WNS -44.6 ps at SS after the first ECO (wr_ready into output_stage.wr_data[211]), 73 endpoints; -83.3 ps on route-3-eco; -65.5 ps on clean-2's 6_final before any ECO | route-5-signoff, whole sign-off run (4214491); route-3-eco (b5fbeef); clean-2-6final (df0dd59) |
 | Fabric clock | 2.5 ns | met at every corner | route-3-eco, whole sign-off run |
 | Hold | 10 ps uncertainty, every corner | -11.4 ps at FF (scan hops, input_stage.coefficients[88] to [89]), 8 func and 74 shift endpoints; -4.9 and -5.8 ps at TT | route-5-signoff, whole sign-off run |
 | Scan shift | 10 ns | setup met in shift at every corner; hold as above | route-3-eco, whole sign-off run |
@@ -77,8 +80,8 @@ run and the commit that gave it.
 | Static IR drop | 3% per rail at 2.0 mW a macro | 1.70% (11.9 mV) at 54.6 mW, 26.2 mW of it in the macros (route-3-eco); 54.3 mW on route-5's first ECO, whose ir check passes | route-3-eco and route-5-signoff, whole sign-off runs |
 | Clock port registers | within the clocks check's bar of the mean | clk -21.8 to +7.0 ps (SS), -12.0 to +6.4 ps (FF); hclk within 4.8 ps; the clocks check passes | route-3-eco, `make clock-report` and sign-off |
 | Macro clock lead | about 50 ps (finding 5) | 48.9 to 59.0 ps at FF (90.0 to 110.1 at SS) | route-3-eco, `make clock-report` |
-| Router markers | none | the router reports 0 after each ECO route, but the routing check finds 3,032 violations of its rules in route-5's first ECO (the held nets hide them) | route-5-signoff |
-| DRC, LVS, antennas | clean | route-5's first ECO: DRC fails (865 corner and line spacing errors in the deck's 72 windows), LVS fails (one short, net5644 to net6692). Route-3-eco: DRC passes on its 72 windows (50,083 markers in 18 rules that stock blocks break too are not judged), LVS passes (metal traced; the kit has no LVS deck). Antennas not applicable (no antenna rules in the kit) | route-5-signoff; route-3-eco |
+| Router markers | none | clean-2's 6_final passes the routing check; route-5's first ECO had 3,032 violations of the router's rules, hidden by the held-net ECO route, which is no longer in the flow | clean-2-6final; route-5-signoff |
+| DRC, LVS, antennas | clean | clean-2's 6_final: DRC and LVS pass (the deck on 72 windows; metal traced, no LVS deck in the kit). Route-5's first ECO: DRC fails (865 corner and line spacing errors in the deck's 72 windows), LVS fails (one short, net5644 to net6692). Route-3-eco: DRC passes on its 72 windows (50,083 markers in 18 rules that stock blocks break too are not judged), LVS passes (metal traced; the kit has no LVS deck). Antennas not applicable (no antenna rules in the kit) | route-5-signoff; route-3-eco |
 
 The macro's Liberty is the kit's typical-only placeholder view, so every
 figure that rests on it is an estimate.
@@ -94,8 +97,8 @@ testbench (ten runs, with BUSY's fall held to its window of `hclk` edges),
 mutants (30 of 30) and coverage (100%), the constraints of both modes,
 synthesis, floorplan, the power grid from M1 to M9 with its feed points at
 the bump sites, scan swap and eight chains, placement, the clock tree (run
-cts-3), global routing without overflow, detailed routing (route-3's
-6_final passes the routing check), fill, the GDS, the hand-off views (`make
+cts-3), global routing without overflow, detailed routing (route-3's and
+clean-2's 6_final pass the routing check, and clean-2's the deck and LVS), fill, the GDS, the hand-off views (`make
 handoff`), the rebank note with its proof, the measurements and the
 integration notes. The clock rule's minimum width with double spacing is a
 correction of the plan, written in the Plan's section on the clock rule.
@@ -108,37 +111,35 @@ input. CI passed on commit cd2a32b in 1,149 s.
 
 Open:
 
-- Routing after the ECOs: the ECO route holds every unchanged net as special
-  wiring so that the router routes only the changed nets (minutes, not the
-  2.6 hours of a whole route), but the router then does not hold its new
-  wires to the corner-spacing and end-of-line rules against the held ones.
-  Route-5's first ECO came out with 3,032 violations of the router's rules,
-  865 deck errors and one short, where route-3's 6_final passes the same
-  routing check. A pass in which the router sees every net as its own has to
-  follow the held route. Trials of the router's incremental mode on
-  route-5's database stopped first with DRT-1231 (a pin without an access
-  point), and then, with that net rerouted first, counted 2,057 violations
-  by 80% of its first pass, so that mode sees them; whether it clears them
-  was not seen (runs drt-native and drt-native-2, runs/Routing).
-- Setup at the slow corner: -44.6 ps on route-5's first ECO (73 endpoints,
-  `wr_ready` into `output_stage.wr_data`), -83.3 ps on route-3-eco. The
-  enable tree of the output register is built at placement on the platform's
-  wire values and reaches its far loads late on the routed wire (on
-  route-3-eco2b's extraction one BUFx16f with 33 loads had 167 ps of wire to
-  its far load); the fix belongs at placement, with the fitted wire values,
-  which needs a new run from there. The lane's first-stage compare, -58.0 ps
-  on route-3-eco, reads +20.4 ps on the estimate once the beat registers are
-  clocked four buffers earlier (run launch-probe), which the second ECO does.
-- Hold at FF: -11.4 ps on route-5's first ECO (scan hops, 8 func and 74
-  shift endpoints). The second ECO repairs it on its estimate (+5.0 ps), and
-  route-3-eco2b showed that its own route loses about 16 ps of that; a wider
-  repair margin made the ECOs too large to route (runs/Routing).
-- Slew: 3 pins at SS and 14 at FF over the 320 ps limit by at most 4.6 ps on
-  route-5's first ECO. The second ECO repairs slew with a 20% margin.
-- The fitted wire values (48.2 ohm/um, 0.200 fF/um, run rc-correlation)
-  serve the ECOs only. Placement and the tree stage still judge by the
-  platform's values, which read the worst path about 60 ps kind; setting
-  them there needs a new run from placement.
+- The ECO route. The held-net route (every unchanged net held as special
+  wiring) left 3,032 router-rule violations, 865 deck errors and a short in
+  route-5's first ECO. The router's incremental mode, tried on the same
+  placement five ways (run eco-native-1), stopped with DRT-1231 at pins of
+  flops that the ECO had not touched, in its first pass or, with those nets
+  unwired, in its third. The ECOs now route every net again (commit 28f51b5),
+  which costs a detailed route (about two hours at eight threads) for each
+  ECO, so a last fix is no longer a matter of minutes. No ECO routed that way
+  has yet been judged by sign-off; a first try on route-5's placement took
+  the double-spacing rule off three clock nets in its global route (run
+  eco-full-1, stopped).
+- Setup at the slow corner: -65.5 ps on clean-2's 6_final before any ECO
+  (111 endpoints, from `offset.second_shift[0]_reg` through a BUFx24 with 131
+  loads whose wire to one load takes 159.8 ps, into `merger.words`), against
+  -101.0 ps on route-3's; -44.6 ps on route-5's first ECO (`wr_ready` into
+  `output_stage.wr_data`). Placement and the tree stage now time on the
+  fitted wire values, which took the global route's estimate from -194.1 to
+  -37.4 ps after repair (runs/Wire estimate correlation). Long wires still
+  get no repeater at placement: a maximum wire length there is the next
+  change. The first ECO's setup repair on clean-2 moved the estimate only
+  from -41.7 to -39.7 ps.
+- Hold at FF: -34.8 ps on clean-2's 6_final (423 endpoints) before the first
+  ECO's hold repair (287 buffers on its estimate), -62.8 ps on route-3's;
+  -11.4 ps on route-5's first ECO. The second ECO repairs it again on its
+  estimate, and route-3-eco2b showed that its own route lost about 16 ps of
+  that; a wider repair margin made the ECOs too large to route.
+- Slew: 19 pins at SS and 32 at FF over the 320 ps limit on clean-2's
+  6_final, 3 and 14 on route-5's first ECO. The second ECO repairs slew with
+  a 20% margin.
 - The macro clock lead is tuned at the fast corner (48.9 to 59.0 ps against
   about 50) and comes out at 90.0 to 110.1 ps at the slow one, where it
   leaves register-to-macro setup met by 5.6 ps on route-3-eco (Plan, Corrections to the plan). Tuning it at the slow corner
@@ -194,23 +195,29 @@ the scan shift and reset simulations on the final netlist, the write latency
 into the macros, and the bad cases of each check. The summary is in
 `build/signoff_summary.txt`.
 
-The two ECO stages (7_eco and 8_eco) edit the routed database and route only
-the nets that they changed: every other net is held as fixed wiring while the
-router runs, each routing attempt in a session of its own (flow/eco_route.tcl,
-flow/eco_finish.tcl). Their routes leave violations of the router's rules
-against the held nets (What is closed and what is open). The stages before
-them take about two and a half hours at eight routing threads, most of it in
-detailed routing, and repeat exactly at the pinned thread counts.
+The two ECO stages (7_eco and 8_eco) edit the routed database, then route
+every net again as the detailed route stage does, each routing attempt in a
+session of its own (flow/eco_finish.tcl; the router's incremental mode is a
+setting in flow/route.mk, `ECO_ROUTE_INCREMENTAL`, off since it stopped with
+DRT-1231 in every trial). The stages up to 6_final take about two and a half
+hours at eight routing threads, most of it in detailed routing, and repeat
+exactly at the pinned thread counts; each ECO's route costs about as much as
+the detailed route stage.
 
 Run clean-1 is a `make final` on a clean clone of commit 307fe3c (synthesis
 to 6_final, 03:30 to 06:10, with the same figures as route-3's 6_final), then
-the same clone brought to the ECO commits and `make signoff` from there. The
-commits in between change only the ECO scripts, the ECO settings in
-flow/config.mk (read by no stage before 7_eco; the file's date was set back
-so that make kept the earlier stages) and the records. Its first ECO repeated
-route-5's to the figure; it was stopped in the second ECO's route (91
-markers after eight passes) so that the records could land, and no verdict
-came of it (runs/Routing, section Clean build).
+the same clone brought to the ECO commits and `make signoff` from there. It
+was stopped in the second ECO's route, and no verdict came of it (runs/Routing,
+section Clean build).
+
+Run clean-2 is `make signoff` on a clean clone of commit df0dd59 (empty build
+folder), started at 09:40. Commit fe62e06 (two message numbers of the ECO
+route) reached the clone during synthesis, and commits c7607b1 and 28f51b5
+(the ECO route) once 6_final was built, when `make signoff` was started
+again from there; no stage up to 6_final reads the files that they change, so
+its stages are those of commit 28f51b5. Its 6_final was judged on its own
+(run clean-2-6final, above); its first ECO was still routing when these
+records were written.
 
 ## Hand-off
 
