@@ -320,3 +320,13 @@ page named in the last column.
      - routing, drc and lvs pass
      - 9,989 (sign-off)
      - Routing, sign-off of clean-2's 6_final
+   * - place-mwl-1
+     - 3702028 with a maximum wire length of 100 um (not committed)
+     - detailed placement to global route from clean-2's stitched placement
+     - -55.9 (global route, after repair)
+     - -472.3
+     - -85.5 (FF)
+     - 0
+     - n/a
+     - n/a
+     - Wire estimate correlation, maximum wire length at placement

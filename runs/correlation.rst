@@ -330,6 +330,41 @@ BUFx24 with 131 loads, whose wire to ``_091041_/A`` takes 159.8 ps, into
 of that many loads is buffered for slew and capacitance alone, since no
 fanout limit is set; that is the next cause to take to placement.
 
+Maximum wire length at placement (run place-mwl-1, judged at global route)
+--------------------------------------------------------------------------
+
+To give the long wires of clean-2's worst path repeaters at placement, a
+trial set ``repair_design -max_wire_length 100`` (um; about 48 ps of bare
+wire on the fitted values) in detailed placement and in the global route
+stage's repair, from clean-2's scan-stitched placement, with 4 routing
+threads in place of 8 (a scratch clone; not committed). repair_design found
+95 long wires and put 593 buffers on 98 nets. Judged at global route against
+clean-2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - clean-2
+     - place-mwl-1
+   * - Detailed placement after repair, estimate (ps)
+     - -4.7 (TNS -10.8)
+     - -4.7 (TNS -11.6)
+   * - Tree stage, setup SS / hold FF (ps); hold buffers
+     - -28.6 / +4.7; 1,767
+     - -28.6 / +4.7; 1,767
+   * - Global route before repair: setup SS / hold FF (ps)
+     - -109.1 / -69.3
+     - -127.7 / -73.6
+   * - Global route after repair: setup SS (TNS) / hold FF (TNS) (ps)
+     - -37.4 (-249.6) / -42.2 (-6,307.7)
+     - -55.9 (-472.3) / -85.5 (-16,789.7)
+
+It made the global route worse on both setup and hold, so it was not
+taken further and is not in the flow. Which of its repeaters cost the
+setup, and why hold at FF lost 43 ps, was not read.
+
 Not run
 -------
 
