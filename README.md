@@ -128,10 +128,11 @@ Open:
   -101.0 ps on route-3's; -44.6 ps on route-5's first ECO (`wr_ready` into
   `output_stage.wr_data`). Placement and the tree stage now time on the
   fitted wire values, which took the global route's estimate from -194.1 to
-  -37.4 ps after repair (runs/Wire estimate correlation). Long wires still
-  get no repeater at placement: a maximum wire length there is the next
-  change. The first ECO's setup repair on clean-2 moved the estimate only
-  from -41.7 to -39.7 ps.
+  -37.4 ps after repair (runs/Wire estimate correlation). A maximum wire
+  length of 100 um at placement made the global route worse (-55.9 ps, hold
+  at FF -85.5 ps; run place-mwl-1) and is not in the flow; the high-fanout
+  net itself is the next cause to read. The first ECO's setup repair on
+  clean-2 moved the estimate only from -41.7 to -39.7 ps.
 - Hold at FF: -34.8 ps on clean-2's 6_final (423 endpoints) before the first
   ECO's hold repair (287 buffers on its estimate), -62.8 ps on route-3's;
   -11.4 ps on route-5's first ECO. The second ECO repairs it again on its
