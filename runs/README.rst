@@ -330,3 +330,13 @@ page named in the last column.
      - n/a
      - n/a
      - Wire estimate correlation, maximum wire length at placement
+   * - place-fo-1
+     - f4ec984 with a fanout limit of 32 (not committed)
+     - detailed placement to global route from clean-2's stitched placement
+     - -212.8 (global route, before repair)
+     - -7,785.6
+     - -185.4 (SS, before repair)
+     - congestion after repair (GRT-0116)
+     - n/a
+     - n/a
+     - Wire estimate correlation, fanout limit at placement

@@ -365,6 +365,23 @@ It made the global route worse on both setup and hold, so it was not
 taken further and is not in the flow. Which of its repeaters cost the
 setup, and why hold at FF lost 43 ps, was not read.
 
+Fanout limit at placement (run place-fo-1, stopped at global route)
+------------------------------------------------------------------
+
+A second trial, from the same stitched placement with 4 routing threads,
+set ``set_max_fanout 32`` on the design before repair_design in detailed
+placement and in the global route stage (scratch clone, not committed).
+repair_design found 465 fanout violations and put 1,209 buffers on 504 nets;
+detailed placement read -3.8 ps (TNS -7.2) and the tree stage -29.2 ps
+(TNS -148.4) with 1,575 hold buffers. The global route then read -212.8 ps
+of setup and -185.4 ps of hold at SS before its repair, with
+``[WARNING GRT-0281] Net merger.merge_clk has a large fanout of 1301
+terminals``, and after its repair the incremental global route stopped with
+``[ERROR GRT-0116] Global routing finished with congestion``. The limit
+reached nets that the tree builder should have had; it is not in the flow,
+and why the gated clock net reached the global route with 1,301 terminals
+was not read.
+
 Not run
 -------
 
