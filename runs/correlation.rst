@@ -366,7 +366,7 @@ taken further and is not in the flow. Which of its repeaters cost the
 setup, and why hold at FF lost 43 ps, was not read.
 
 Fanout limit at placement (run place-fo-1, stopped at global route)
-------------------------------------------------------------------
+-------------------------------------------------------------------
 
 A second trial, from the same stitched placement with 4 routing threads,
 set ``set_max_fanout 32`` on the design before repair_design in detailed
