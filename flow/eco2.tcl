@@ -118,8 +118,17 @@ foreach corner {slow fast} {
   }
 }
 set repeaters 0
+set clock_nets 0
 dict for {net_name pins} $violating {
   set net [get_nets $net_name]
+  # A clock net over the limit is left alone: its loads are the tree's own
+  # buffers, which are do-not-touch, and insert_buffer stopped the stage on
+  # one with RSZ-3006 on clean-2's first ECO, which was routed again whole.
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    incr clock_nets
+    puts "eco2: $net_name is a clock net over the slew limit, left to the tree"
+    continue
+  }
   set driver [get_pins -of_objects $net -filter "direction==output"]
   if {[llength $driver] != 1} {
     utl::error FLW 164 "eco2: net $net_name has [llength $driver] drivers"
@@ -164,7 +173,7 @@ dict for {net_name pins} $violating {
   }
   puts [format "eco2: %s, %d of its loads behind a repeater at (%.1f, %.1f)" $net_name [llength $far] $x $y]
 }
-puts "eco2: $repeaters repeaters on nets over the slew limit"
+puts "eco2: $repeaters repeaters on nets over the slew limit, $clock_nets clock nets over it left alone"
 
 # Launch the lanes' operands earlier
 # The lane's first-stage compare (capture.beat_coefficients into

@@ -890,6 +890,49 @@ flight once BUSY reads 0; the wait before the steady traffic therefore ends
 about four hclk cycles (10 ns) later. This is read from the change, not
 measured by a run of the bench before and after it.
 
+First ECO of clean-2, every net routed again (run clean-2-eco)
+--------------------------------------------------------------
+
+Clean-2's ``make signoff``, started again at commit 28f51b5 once 6_final was
+built, ran the first ECO on clean-2's 6_final and routed every net again.
+From the stage's log::
+
+   eco: slow before, setup -65.5 ps, tns -1948.1 ps, hold -20.1 ps, tns -37.9 ps
+   eco: fast before, setup 92.5 ps, tns 0.0 ps, hold -34.8 ps, tns -2825.1 ps
+   eco: scan_en hold -255.9 ps in shift before, 32.1 ps after 20 links at the port
+   eco: 863 cells new, moved or resized, 223 swapped in place, 1723 nets changed, 876 of them lose their wires
+   eco route: attempt 1 reads 7_eco_placed.odb, routes every net, 69881 unwired
+   eco route: attempt 1 left 0 markers in 6228 s
+   route: 7_eco.odb took 6783 s
+   eco: 7_eco slow, func setup -131.4 ps, tns -10078.9 ps, hold -16.8 ps, tns -226.3 ps
+   eco: 7_eco fast, func setup 92.7 ps, tns 0.0 ps, hold -48.8 ps, tns -4426.1 ps
+   eco: 7_eco slow, shift hold -34.5 ps, tns -1542.6 ps
+   eco: 7_eco fast, shift hold -48.8 ps, tns -6240.3 ps
+
+The ECO's setup repair had moved its estimate only from -41.7 to -39.7 ps,
+and its hold repair put in 287 buffers. Its global route disabled no clock
+net's rule, and the router left 35,610, 5,446, 4,068 and 108 markers after
+its first four passes and none at the end. The whole route lost what the
+ECO had repaired and more: setup at SS went from -65.5 ps on 6_final to
+-131.4 ps, with two wires on the worst path (``offset.second_shift[0]_reg``
+into ``merger.words[76]_reg``, reports/7_eco_setup.rpt) taking 145.7 ps
+(``wire13153``, a BUFx24 with 123 loads, to ``_090708_``) and 195.5 ps
+(``place5623``, a BUFx4f with 37.7 fF, to ``_097734_``). Where the route
+moved those wires against 6_final's was not read. A route from scratch does
+not keep the wires on which the ECO's repair was judged, so it cannot serve
+as the ECO's route as it stands.
+
+The second ECO then stopped at its repeater step::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'clkbuf_leaf_13_output_stage.slots\[11\].gate.gated_clk/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net clknet_1_1_0_output_stage.slots\[11\].gate.gated_clk
+
+The slew limit was broken on a clock net of the tree, which the step took
+for a long signal wire. The step now leaves clock nets (signal type CLOCK in
+the database) to the tree and counts them. ``make signoff`` of clean-2
+therefore ended with status 2 after 6,941 s, without a second ECO and without
+its own sign-off run.
+
 Not run
 -------
 
