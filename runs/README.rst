@@ -340,3 +340,13 @@ page named in the last column.
      - n/a
      - n/a
      - Wire estimate correlation, fanout limit at placement
+   * - clean-2-eco
+     - 28f51b5
+     - clean-2's first ECO, every net routed again; whole sign-off of it (-D final=7_eco), SIGNOFF FAIL (record), slack and electrical open; the second ECO stopped with RSZ-3006
+     - -131.4
+     - -10,090 (320 endpoints)
+     - -48.8 (FF)
+     - 0
+     - 0 after the route; routing, drc, lvs and clocks pass
+     - 10,081 (clean-2-eco)
+     - Routing, first ECO of clean-2
