@@ -10,32 +10,34 @@ parameter buffer. Its per-bin state, tails and word counts sit in thirteen
 256x128 shapes with every latency kept. An AHB-Lite slave on the 400 MHz
 fabric clock holds the region settings, counters and overflow interrupt.
 
-![Clock wires, cells and macros of route-5's first ECO (run route-5-signoff, commit 4214491)](runs/plane_compressor_final_layout.png)
+![Clock wires, cells and macros of clean-2's first ECO (run clean-2-eco, stages of commit 28f51b5)](runs/plane_compressor_final_layout.png)
 
 The design is not signed off. The latest layouts judged by the whole
 `signoff run`, in both modes at every corner:
 
-- Run clean-2's 6_final (`make signoff` on a clean clone; placement and the
-  tree stage on the fitted wire values of commit df0dd59; judged with
-  `-D final=6_final`, run clean-2-6final): `SIGNOFF FAIL`. Routing, the deck
-  and LVS pass. Setup -65.5 ps at SS (111 endpoints), hold -34.8 ps at FF
-  and -242.8 ps in shift on `scan_en` (which the first ECO buffers), slew on
-  19 to 32 pins, and two clock pins over the clock slew limit at TT: the
-  block before its ECOs. Route-3's 6_final missed setup by -101.0 ps and hold
-  at FF by -62.8 ps.
-- Route-5's first ECO (run route-5-signoff, commit 4214491): `SIGNOFF FAIL`,
-  setup -44.6 ps, hold -11.4 ps at FF, but 3,032 router-rule violations, 865
-  deck errors and one short from the held-net ECO route, which is no longer
-  in the flow (runs/Routing).
-- Route-3 with its first ECO (run route-3-eco, commit b5fbeef; figures in
-  runs/signoff.csv): `SIGNOFF OPEN`, setup -83.3 ps, hold -11.4 ps, slew on
-  12 to 40 pins.
+- Clean-2's first ECO (`make signoff` on a clean clone, stages of commit
+  28f51b5; judged with `-D final=7_eco`, run clean-2-eco): `SIGNOFF FAIL` on
+  the record check alone, with slack and electrical open. Routing, the deck,
+  LVS and the clock checks pass. Setup -131.4 ps at SS (320 endpoints), hold
+  -48.8 ps at FF, slew over the limit on 122 pins (worst 779.1 ps): the ECO's
+  route now routes every net again, and moved the wires that its repair was
+  judged on.
+- Clean-2's 6_final, the same block before its ECOs (run clean-2-6final,
+  placement and the tree stage on the fitted wire values): `SIGNOFF FAIL`
+  (clocks, record), setup -65.5 ps, hold -34.8 ps at FF; routing, the deck
+  and LVS pass. Route-3's 6_final had -101.0 and -62.8 ps.
+- Route-5's first ECO (run route-5-signoff, commit 4214491): the best timing
+  yet, setup -44.6 ps and hold -11.4 ps at FF, but 3,032 router-rule
+  violations, 865 deck errors and a short from the held-net ECO route, which
+  is no longer in the flow.
 
-The ECOs now route every net again, as the detailed route stage does
-(commit 28f51b5): the held-net route hid violations from the router, and the
-router's incremental mode stopped with DRT-1231 at pins of untouched flops
-in every trial (runs/Routing). Run clean-2 is in its first ECO's route;
-`make signoff` has not yet run to its verdict from a clean checkout.
+No ECO route serves yet: the held-net route hid violations from the router,
+the router's incremental mode stopped with DRT-1231 at pins of untouched
+flops in every trial, and a whole route loses the wires that the ECO's
+repair was judged on (runs/Routing). `make signoff` has not run to its
+verdict from a clean checkout: clean-2's stopped at the second ECO's
+repeater step (RSZ-3006 on a clock net, fixed in commit ad26b8a, not run
+again). The open items and their figures are in signoff/pending and below.
 
 ## RTL freeze
 
@@ -60,9 +62,9 @@ run and the commit that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 937.2 ps | WNS -44.6 ps at SS after the first ECO (wr_ready into output_stage.wr_data[211]), 73 endpoints; -83.3 ps on route-3-eco; -65.5 ps on clean-2's 6_final before any ECO | route-5-signoff, whole sign-off run (4214491); route-3-eco (b5fbeef); clean-2-6final (df0dd59) |
+| Core clock | 937.2 ps | WNS -131.4 ps at SS on clean-2's first ECO (whole route), -65.5 ps on its 6_final before the ECOs; -44.6 ps on route-5's first ECO (held route, routing failed); -83.3 ps on route-3-eco | clean-2-eco and clean-2-6final (28f51b5); route-5-signoff (4214491); route-3-eco (b5fbeef) |
 | Fabric clock | 2.5 ns | met at every corner | route-3-eco, whole sign-off run |
-| Hold | 10 ps uncertainty, every corner | -11.4 ps at FF (scan hops, input_stage.coefficients[88] to [89]), 8 func and 74 shift endpoints; -4.9 and -5.8 ps at TT | route-5-signoff, whole sign-off run |
+| Hold | 10 ps uncertainty, every corner | -48.8 ps at FF on clean-2's first ECO (386 func endpoints); -11.4 ps at FF on route-5's first ECO (scan hops, input_stage.coefficients[88] to [89]) | clean-2-eco; route-5-signoff |
 | Scan shift | 10 ns | setup met in shift at every corner; hold as above | route-3-eco, whole sign-off run |
 | Latency, accept to any completed word | at most 10 edges | 10 | bench, `FIGURE latency_cycles` (doc/measurements.rst, dfc55b3) |
 | Latency, accept to the state and tail write into the macros | at most 10 edges | 8 | `make macro-writes`, `FIGURE macro_write_latency_cycles` (dfc55b3) |
@@ -80,8 +82,8 @@ run and the commit that gave it.
 | Static IR drop | 3% per rail at 2.0 mW a macro | 1.70% (11.9 mV) at 54.6 mW, 26.2 mW of it in the macros (route-3-eco); 54.3 mW on route-5's first ECO, whose ir check passes | route-3-eco and route-5-signoff, whole sign-off runs |
 | Clock port registers | within the clocks check's bar of the mean | clk -21.8 to +7.0 ps (SS), -12.0 to +6.4 ps (FF); hclk within 4.8 ps; the clocks check passes | route-3-eco, `make clock-report` and sign-off |
 | Macro clock lead | about 50 ps (finding 5) | 48.9 to 59.0 ps at FF (90.0 to 110.1 at SS) | route-3-eco, `make clock-report` |
-| Router markers | none | clean-2's 6_final passes the routing check; route-5's first ECO had 3,032 violations of the router's rules, hidden by the held-net ECO route, which is no longer in the flow | clean-2-6final; route-5-signoff |
-| DRC, LVS, antennas | clean | clean-2's 6_final: DRC and LVS pass (the deck on 72 windows; metal traced, no LVS deck in the kit). Route-5's first ECO: DRC fails (865 corner and line spacing errors in the deck's 72 windows), LVS fails (one short, net5644 to net6692). Route-3-eco: DRC passes on its 72 windows (50,083 markers in 18 rules that stock blocks break too are not judged), LVS passes (metal traced; the kit has no LVS deck). Antennas not applicable (no antenna rules in the kit) | route-5-signoff; route-3-eco |
+| Router markers | none | clean-2's 6_final and its first ECO pass the routing check; route-5's first ECO had 3,032 violations of the router's rules, hidden by the held-net ECO route, which is no longer in the flow | clean-2-eco, clean-2-6final; route-5-signoff |
+| DRC, LVS, antennas | clean | clean-2's first ECO and its 6_final: DRC and LVS pass (the deck on 72 of 360 windows, 48,422 markers in 17 rules that stock blocks break not judged; metal traced, no LVS deck in the kit). Route-5's first ECO: DRC fails (865 corner and line spacing errors in the deck's 72 windows), LVS fails (one short, net5644 to net6692). Route-3-eco: DRC passes on its 72 windows (50,083 markers in 18 rules that stock blocks break too are not judged), LVS passes (metal traced; the kit has no LVS deck). Antennas not applicable (no antenna rules in the kit) | route-5-signoff; route-3-eco |
 
 The macro's Liberty is the kit's typical-only placeholder view, so every
 figure that rests on it is an estimate.
@@ -107,7 +109,7 @@ The project's own checks (scan shift and reset simulations on the final
 netlist, withdrawn shapes on every view including the GDS, SLVT share, feed
 points, floorplan and utilization, clock report, write latency into the
 macros) pass on route-3-eco's views, and each is seen to fail on a bad
-input. CI passed on commit cd2a32b in 1,149 s.
+input. CI passed on commit 01fd60c in 969 s.
 
 Open:
 
@@ -116,31 +118,36 @@ Open:
   route-5's first ECO. The router's incremental mode, tried on the same
   placement five ways (run eco-native-1), stopped with DRT-1231 at pins of
   flops that the ECO had not touched, in its first pass or, with those nets
-  unwired, in its third. The ECOs now route every net again (commit 28f51b5),
-  which costs a detailed route (about two hours at eight threads) for each
-  ECO, so a last fix is no longer a matter of minutes. No ECO routed that way
-  has yet been judged by sign-off; a first try on route-5's placement took
-  the double-spacing rule off three clock nets in its global route (run
-  eco-full-1, stopped).
+  unwired, in its third. The ECOs now route every net again (commit 28f51b5):
+  clean-2's first ECO so routed passes routing, the deck and LVS, but its
+  setup went from -65.5 ps (6_final) to -131.4 ps and 122 pins broke the
+  slew limit, since a whole route with new guides does not keep the wires on
+  which the ECO judged its repair; each such route also costs about 1.9
+  hours. Keeping 6_final's guides for the unchanged nets, with an incremental
+  global route for the changed ones inside the ECO's session, is the next
+  change.
 - Setup at the slow corner: -65.5 ps on clean-2's 6_final before any ECO
   (111 endpoints, from `offset.second_shift[0]_reg` through a BUFx24 with 131
   loads whose wire to one load takes 159.8 ps, into `merger.words`), against
-  -101.0 ps on route-3's; -44.6 ps on route-5's first ECO (`wr_ready` into
-  `output_stage.wr_data`). Placement and the tree stage now time on the
-  fitted wire values, which took the global route's estimate from -194.1 to
-  -37.4 ps after repair (runs/Wire estimate correlation). A maximum wire
-  length of 100 um at placement made the global route worse (-55.9 ps, hold
-  at FF -85.5 ps; run place-mwl-1) and is not in the flow; the high-fanout
-  net itself is the next cause to read. The first ECO's setup repair on
-  clean-2 moved the estimate only from -41.7 to -39.7 ps.
-- Hold at FF: -34.8 ps on clean-2's 6_final (423 endpoints) before the first
-  ECO's hold repair (287 buffers on its estimate), -62.8 ps on route-3's;
-  -11.4 ps on route-5's first ECO. The second ECO repairs it again on its
-  estimate, and route-3-eco2b showed that its own route lost about 16 ps of
-  that; a wider repair margin made the ECOs too large to route.
-- Slew: 19 pins at SS and 32 at FF over the 320 ps limit on clean-2's
-  6_final, 3 and 14 on route-5's first ECO. The second ECO repairs slew with
-  a 20% margin.
+  -101.0 ps on route-3's; -131.4 ps after clean-2's first ECO (above);
+  -44.6 ps on route-5's first ECO (`wr_ready` into `output_stage.wr_data`).
+  Placement and the tree stage now time on the fitted wire values, which took
+  the global route's estimate from -194.1 to -37.4 ps after repair (runs/Wire
+  estimate correlation). A maximum wire length of 100 um at placement made
+  the global route worse (-55.9 ps, hold at FF -85.5 ps; run place-mwl-1),
+  and a fanout limit of 32 broke it (run place-fo-1); neither is in the flow.
+  A buffer tree by location for the select nets, or a copy of their
+  register, is the next thing to read. The first ECO's setup repair on
+  clean-2 moved its estimate only from -41.7 to -39.7 ps.
+- Hold at FF: -48.8 ps on clean-2's first ECO after its whole route, -34.8 ps
+  on its 6_final (423 endpoints) before the ECO's 287 hold buffers, -62.8 ps
+  on route-3's; -11.4 ps on route-5's first ECO. The second ECO repairs hold
+  again on its estimate; route-3-eco2b showed its own route losing about
+  16 ps of that, and a wider repair margin made the ECOs too large to route.
+- Slew: 122 pins at SS over the 320 ps limit on clean-2's first ECO (worst
+  779.1 ps) and one pin over its capacitance limit; 19 at SS and 32 at FF on
+  its 6_final; 3 and 14 on route-5's first ECO. The second ECO repairs slew
+  with a 20% margin; on clean-2 it had not run (above).
 - The macro clock lead is tuned at the fast corner (48.9 to 59.0 ps against
   about 50) and comes out at 90.0 to 110.1 ps at the slow one, where it
   leaves register-to-macro setup met by 5.6 ps on route-3-eco (Plan, Corrections to the plan). Tuning it at the slow corner
@@ -216,9 +223,13 @@ folder), started at 09:40. Commit fe62e06 (two message numbers of the ECO
 route) reached the clone during synthesis, and commits c7607b1 and 28f51b5
 (the ECO route) once 6_final was built, when `make signoff` was started
 again from there; no stage up to 6_final reads the files that they change, so
-its stages are those of commit 28f51b5. Its 6_final was judged on its own
-(run clean-2-6final, above); its first ECO was still routing when these
-records were written.
+its stages are those of commit 28f51b5. Its first ECO took 6,783 s, most of
+it in the whole route; its second ECO stopped at the repeater step with
+RSZ-3006 on a clock net, and `make signoff` ended with status 2 after
+6,941 s. Its 6_final and its first ECO were judged by the whole sign-off run
+on their own (runs clean-2-6final and clean-2-eco). The repeater step now
+leaves clock nets alone (commit ad26b8a); run by hand on clean-2's 7_eco it
+passes that step. CI passed on commit 01fd60c in 969 s.
 
 ## Hand-off
 
