@@ -125,7 +125,8 @@ Open:
   which the ECO judged its repair; each such route also costs about 1.9
   hours. Keeping 6_final's guides for the unchanged nets, with an incremental
   global route for the changed ones inside the ECO's session, is the next
-  change.
+  change: a probe on clean-2's 6_final showed that route giving a new net
+  guides in 11 s while an untouched net kept its own (runs/Routing).
 - Setup at the slow corner: -65.5 ps on clean-2's 6_final before any ECO
   (111 endpoints, from `offset.second_shift[0]_reg` through a BUFx24 with 131
   loads whose wire to one load takes 159.8 ps, into `merger.words`), against
