@@ -28,6 +28,19 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set reports $::env(ROUTE_BUILD)/reports
 
+# Guides for the nets that the edits change
+# The global router works incrementally from here to the end of the edits:
+# each net that an edit makes or changes gets guides, and every other net
+# keeps those that its wires were routed in, which the ECO's route then
+# follows (flow/eco_finish.tcl). A whole route on new guides moved the wires
+# that the repair had been judged on (clean-2's first ECO: -65.5 to -131.4
+# ps). On clean-2's 6_final a probe guided a new net in 11 s and left an
+# untouched net's guides as they were.
+if {![grt::have_routes]} {
+  utl::error FLW 175 "eco: the routed database holds no global routes"
+}
+global_route -start_incremental
+
 # Time on the final extraction
 # Repair estimates each net that it changes from the placement, with the
 # wire values above, only once an estimate has set the source; without one a
@@ -676,4 +689,15 @@ foreach box $free_boxes {
   puts $handle $box
 }
 close $handle
+global_route -end_incremental -congestion_report_file $reports/7_eco_congestion_eco.rpt
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+      [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  utl::error FLW 177 "eco: $unguided nets are left without guides after the incremental global route"
+}
 write_db $::env(ROUTE_BUILD)/7_eco_placed.odb

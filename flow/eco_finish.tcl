@@ -28,11 +28,12 @@ set block [ord::get_db_block]
 # With ECO_ROUTE_FULL=1 every signal net loses its wires and the router
 # routes the whole block as the detailed route stage does. In the
 # incremental mode it keeps the wiring that it reads where no marker lies on
-# it and routes the nets that the ECO unwired. On route-5's ECO placement the
-# incremental mode stopped with DRT-1231 (a pin without access point) at
-# pins of flops far from any changed cell, in its first pass and, with those
-# nets unwired, in its third (run eco-native-1, runs/Routing); the stage's
-# loop follows such an attempt with a whole route.
+# it and routes the nets that the ECO unwired. Both follow the guides that
+# the ECO's session kept and made. On route-5's ECO placement, with guides
+# made new by a global route here, the incremental mode stopped with
+# DRT-1231 (a pin without access point) at pins of flops far from any
+# changed cell (run eco-native-1, runs/Routing); the stage's loop follows
+# such an attempt with a whole route.
 set full [expr {[info exists ::env(ECO_ROUTE_FULL)] && $::env(ECO_ROUTE_FULL)}]
 set unwired 0
 if {$full} {
@@ -45,11 +46,19 @@ if {$full} {
 }
 puts "eco route: attempt $attempt reads [file tail $input], [expr {$full ? "routes every net, $unwired unwired" : "routes incrementally"}]"
 
-# Pin access comes first, as in the global route stage, so that the guides
-# cover the access points that the detailed router will use.
+# The router follows the guides that the ECO's session kept and made
+# (flow/eco.tcl, flow/eco2.tcl); no global route runs here.
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+      [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  utl::error FLW 179 "eco route: $unguided nets have no guides"
+}
 set start [clock seconds]
-pin_access
-global_route -congestion_report_file $reports/${stage}_congestion_$attempt.rpt
 detailed_route -output_drc $reports/${stage}_drc_$attempt.rpt \
   -droute_end_iter [expr {$full ? $::env(DROUTE_END_ITERATION) : $::env(ECO_ROUTE_END_ITERATION)}] -verbose 1
 set markers [drt::detailed_route_num_drvs]

@@ -48,10 +48,15 @@ $(ROUTE_STAGES:%=$(ROUTE_BUILD)/%.odb): flow/config.mk
 	grep -h "^[a-z]*: .*\(setup\|overflow\|violations\|SLVT\)" $(ROUTE_LOGS)/$(basename $(notdir $@)).log || true
 
 # The ECO's route: 1 to start in the router's incremental mode, 0 to route
-# every net again as the detailed route stage does. The incremental mode
-# stopped with DRT-1231 on route-5's ECO placement in every trial, at pins
-# of flops that the ECO had not touched (run eco-native-1, runs/Routing).
-ECO_ROUTE_INCREMENTAL = 0
+# every net again as the detailed route stage does. Both follow the guides
+# that the ECO's own session keeps and makes by an incremental global route.
+# On new guides the incremental mode stopped with DRT-1231 at pins of
+# untouched flops (run eco-native-1), and a whole route moved the wires that
+# the repair was judged on (run clean-2-eco); on the kept guides the
+# incremental mode ran through its first pass on clean-2's first ECO
+# without DRT-1231 (run eco-guides-1, runs/Routing). An attempt that stops
+# with DRT-1231 is followed by a whole route.
+ECO_ROUTE_INCREMENTAL = 1
 
 # Each ECO edits the database in its own script, then routes and finishes in
 # flow/eco_finish.tcl, one session for each routing attempt. An attempt that

@@ -350,3 +350,13 @@ page named in the last column.
      - 0 after the route; routing, drc, lvs and clocks pass
      - 10,081 (clean-2-eco)
      - Routing, first ECO of clean-2
+   * - eco-guides-1
+     - d3e8816 with the guides kept (committed after it)
+     - clean-2's first ECO with an incremental global route in its session, routed in the router's incremental mode on the kept guides; stopped in pass 2
+     - n/a
+     - n/a
+     - n/a
+     - no net without guides
+     - 5,412 after pass 1, no DRT-1231
+     - n/a
+     - Routing, ECO route on kept guides

@@ -31,10 +31,13 @@ The design is not signed off. The latest layouts judged by the whole
   violations, 865 deck errors and a short from the held-net ECO route, which
   is no longer in the flow.
 
-No ECO route serves yet: the held-net route hid violations from the router,
-the router's incremental mode stopped with DRT-1231 at pins of untouched
-flops in every trial, and a whole route loses the wires that the ECO's
-repair was judged on (runs/Routing). `make signoff` has not run to its
+No ECO route has yet served: the held-net route hid violations from the
+router, the router's incremental mode on new guides stopped with DRT-1231 at
+pins of untouched flops, and a whole route on new guides lost the wires that
+the ECO's repair was judged on (runs/Routing). The ECOs now keep the routed
+guides and route incrementally on them; that route passed its first pass on
+clean-2's first ECO without DRT-1231 and was stopped there (run
+eco-guides-1). `make signoff` has not run to its
 verdict from a clean checkout: clean-2's stopped at the second ECO's
 repeater step (RSZ-3006 on a clock net, fixed in commit ad26b8a, not run
 again). The open items and their figures are in signoff/pending and below.
@@ -123,10 +126,13 @@ Open:
   setup went from -65.5 ps (6_final) to -131.4 ps and 122 pins broke the
   slew limit, since a whole route with new guides does not keep the wires on
   which the ECO judged its repair; each such route also costs about 1.9
-  hours. Keeping 6_final's guides for the unchanged nets, with an incremental
-  global route for the changed ones inside the ECO's session, is the next
-  change: a probe on clean-2's 6_final showed that route giving a new net
-  guides in 11 s while an untouched net kept its own (runs/Routing).
+  hours. The ECOs now keep the routed database's guides for the unchanged
+  nets and guide the changed ones by an incremental global route inside
+  their own session, and the route starts in the incremental mode on those
+  guides, with a whole route on them after a DRT-1231. On clean-2's first
+  ECO that route ran through its first pass (5,412 markers) without DRT-1231
+  and was stopped in its second (run eco-guides-1); its end and its timing
+  have not been seen.
 - Setup at the slow corner: -65.5 ps on clean-2's 6_final before any ECO
   (111 endpoints, from `offset.second_shift[0]_reg` through a BUFx24 with 131
   loads whose wire to one load takes 159.8 ps, into `merger.words`), against
@@ -204,11 +210,12 @@ the scan shift and reset simulations on the final netlist, the write latency
 into the macros, and the bad cases of each check. The summary is in
 `build/signoff_summary.txt`.
 
-The two ECO stages (7_eco and 8_eco) edit the routed database, then route
-every net again as the detailed route stage does, each routing attempt in a
-session of its own (flow/eco_finish.tcl; the router's incremental mode is a
-setting in flow/route.mk, `ECO_ROUTE_INCREMENTAL`, off since it stopped with
-DRT-1231 in every trial). The stages up to 6_final take about two and a half
+The two ECO stages (7_eco and 8_eco) edit the routed database inside an
+incremental global route, which guides the nets that they change and keeps
+the other nets' guides, then route in the router's incremental mode on those
+guides, each routing attempt in a session of its own (flow/eco_finish.tcl).
+An attempt that the router stops with DRT-1231 is followed by a whole route
+on the same guides (`ECO_ROUTE_INCREMENTAL` in flow/route.mk). The stages up to 6_final take about two and a half
 hours at eight routing threads, most of it in detailed routing, and repeat
 exactly at the pinned thread counts; each ECO's route costs about as much as
 the detailed route stage.
