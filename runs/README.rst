@@ -351,7 +351,7 @@ page named in the last column.
      - 10,081 (clean-2-eco)
      - Routing, first ECO of clean-2
    * - eco-guides-1
-     - d3e8816 with the guides kept (committed after it)
+     - 1468922 (run by hand before that commit, same scripts)
      - clean-2's first ECO with an incremental global route in its session, routed in the router's incremental mode on the kept guides; stopped in pass 2
      - n/a
      - n/a

@@ -112,7 +112,7 @@ The project's own checks (scan shift and reset simulations on the final
 netlist, withdrawn shapes on every view including the GDS, SLVT share, feed
 points, floorplan and utilization, clock report, write latency into the
 macros) pass on route-3-eco's views, and each is seen to fail on a bad
-input. CI passed on commit 01fd60c in 969 s.
+input. CI passed on commit dab636e in 998 s.
 
 Open:
 
@@ -237,7 +237,7 @@ RSZ-3006 on a clock net, and `make signoff` ended with status 2 after
 6,941 s. Its 6_final and its first ECO were judged by the whole sign-off run
 on their own (runs clean-2-6final and clean-2-eco). The repeater step now
 leaves clock nets alone (commit ad26b8a); run by hand on clean-2's 7_eco it
-passes that step. CI passed on commit 01fd60c in 969 s.
+passes that step. CI passed on commit dab636e in 998 s.
 
 ## Hand-off
 
