@@ -163,9 +163,21 @@ ECO_TRIM_EARLY = 20
 # The ECO sizes up the drivers of pins over the slew limit on the extraction
 # for at most ECO_SLEW_ROUNDS rounds.
 ECO_SLEW_ROUNDS = 3
-# It sizes up the drivers of register clock pins over ECO_CLOCK_SLEW ps at the
-# slow corner (the clocks check's 60 ps at typical is about 68 ps there).
-ECO_CLOCK_SLEW = 60
+# Both ECOs treat register clock pins over ECO_CLOCK_SLEW ps at the slow
+# corner (flow/clock_slew.tcl), for at most ECO_CLOCK_ROUNDS rounds: a move
+# to a leaf buffer of the pin's net within ECO_CLOCK_REACH um, an
+# ECO_CLOCK_BUFFER of its own for a pin farther than that from its driver or
+# whose driver has no larger size, else a larger driver. The clocks check's
+# 60 ps at typical is about 63 ps at the slow corner (clean-3: 64.4 ps at
+# typical, 68.0 at slow), and the second ECO's route took one pin from 59.9
+# to 68.0 ps at the slow corner: 54 ps leaves about 9 ps for the route.
+# That pin lay 75 um from its leaf driver, which two sizes up had not helped;
+# the leaf nets' other loads lie within about 20 um of their drivers, and the
+# beat registers over 54 ps on place-split-1's 6_final within 56 um.
+ECO_CLOCK_SLEW = 54
+ECO_CLOCK_ROUNDS = 4
+ECO_CLOCK_REACH = 60
+ECO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # It buffers scan_en at the port and adds links until hold from scan_en in
 # shift has ECO_SCAN_ENABLE_MARGIN ps at both corners, with at most
 # ECO_SCAN_ENABLE_LINKS links: the first drives the old loads, the rest delay.

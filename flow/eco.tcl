@@ -26,6 +26,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CTS_CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GROUTE_ADJUSTMENT)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+source flow/clock_slew.tcl
 set reports $::env(ROUTE_BUILD)/reports
 
 # Guides for the nets that the edits change
@@ -117,28 +118,6 @@ proc slew_violators {} {
     }
   }
   return $pins
-}
-proc next_size {master} {
-  set name [$master getName]
-  if {![regexp {^(.+?)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $name -> family drive fast vt]} {
-    return ""
-  }
-  set drive [expr {$drive + ($fast eq "f" ? 0.5 : 0.0)}]
-  set best ""
-  set best_drive 1e9
-  foreach lib [[ord::get_db] getLibs] {
-    foreach other [$lib getMasters] {
-      if {[regexp {^(.+?)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} [$other getName] -> other_family other_drive other_fast other_vt]
-          && $other_family eq $family && $other_vt eq $vt} {
-        set value [expr {$other_drive + ($other_fast eq "f" ? 0.5 : 0.0)}]
-        if {$value > $drive && $value < $best_drive} {
-          set best $other
-          set best_drive $value
-        }
-      }
-    }
-  }
-  return $best
 }
 set slew_sized 0
 for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
@@ -417,85 +396,9 @@ dict for {driver pins} $units {
 }
 puts "eco: $trimmed early port register leaves trimmed"
 
-# Give register clock pins with a slow edge a leaf, or a stronger one
-# The clocks check holds register clock pins to 60 ps at the typical corner.
-# On route-3 the one pin over (input_stage.coefficients[65]_reg/CLK, 64.3 ps
-# at typical, 72.8 ps at the slow corner) hung on a branch net with eleven
-# leaf buffers, 31 um from the branch buffer; the next pin was at 58.6 ps. A
-# register clock pin over ECO_CLOCK_SLEW ps at the slow corner moves to the
-# nearest leaf buffer of its net when the net drives leaves; on a leaf net its
-# driver takes the next larger size. Up to ECO_SLEW_ROUNDS rounds; hold repair
-# below takes up what this moves.
-proc clock_driver_iterm {iterm} {
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return $other
-    }
-  }
-  return ""
-}
-set clock_moved 0
-set clock_sized 0
-for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
-  set over {}
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
-      lappend over [sta::sta_to_db_pin $pin]
-    }
-  }
-  set changed 0
-  set drivers {}
-  foreach iterm $over {
-    set net [$iterm getNet]
-    lassign [[$iterm getInst] getLocation] x y
-    set nearest ""
-    set distance 1e30
-    foreach other [$net getITerms] {
-      set master [[$other getInst] getMaster]
-      if {[$other isInputSignal] && [[$other getInst] isDoNotTouch]
-          && [lsearch -exact $::env(CTS_BUFFERS) [$master getName]] >= 0} {
-        lassign [[$other getInst] getLocation] bx by
-        set d [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$d < $distance} {
-          set distance $d
-          set nearest [$other getInst]
-        }
-      }
-    }
-    if {$nearest ne ""} {
-      set leaf_net [[$nearest findITerm Y] getNet]
-      $iterm disconnect
-      $iterm connect $leaf_net
-      incr clock_moved
-      incr changed
-      puts [format "eco: %s/%s moves to the leaf %s, %.1f um away" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$nearest getName] [expr {$distance / 1000.0}]]
-    } else {
-      set driver [clock_driver_iterm $iterm]
-      if {$driver ne ""} {
-        dict set drivers [[$driver getInst] getName] [$driver getInst]
-      }
-    }
-  }
-  dict for {name inst} $drivers {
-    set larger [next_size [$inst getMaster]]
-    if {$larger eq ""} {
-      continue
-    }
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    if {![$inst swapMaster $larger]} {
-      utl::error FLW 150 "eco: $name could not take [$larger getName]"
-    }
-    $inst setDoNotTouch $kept
-    incr clock_sized
-    incr changed
-  }
-  puts "eco: clock round $round, [llength $over] register clock pins over $::env(ECO_CLOCK_SLEW) ps at the slow corner, $changed changes"
-  if {!$changed} {
-    break
-  }
-}
+# Give register clock pins with a slow edge a leaf, a buffer of their own or
+# a stronger driver (flow/clock_slew.tcl)
+clock_slew_rounds eco
 
 # Hold the SLVT share to its limit
 # Repair swaps to SLVT freely, so the SLVT cells with the most slack go back to

@@ -26,6 +26,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CTS_CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GROUTE_ADJUSTMENT)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+source flow/clock_slew.tcl
 set reports $::env(ROUTE_BUILD)/reports
 
 # Guides for the nets that the edits change
@@ -231,6 +232,12 @@ foreach buffer $passed {
   }
 }
 puts "eco2: $::env(ECO2_EARLY_GATE) clocked from [$clock_net getName], [llength $passed] levels up; removed $removed"
+
+# Register clock pins with a slow edge (flow/clock_slew.tcl)
+# On clean-3 this ECO's route took one register clock pin from 59.9 to 68.0
+# ps at the slow corner, so this ECO checks them again on the first ECO's
+# extraction, with the margin that ECO_CLOCK_SLEW leaves.
+clock_slew_rounds eco2
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ROUTE_BUILD)/7_eco.spef
