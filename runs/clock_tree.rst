@@ -394,6 +394,123 @@ port registers on ``clk``, 12 sit behind a clock gate, and 96 of the 171 on
 ``ahb_rdata`` reads). The worst ``clk`` port register is 55 ps from the mean
 at the slow corner, over the 30 ps that sign-off allows on ASAP7.
 
+Trials on place-split-1's placement: macro lead at SS, chains by leaf
+----------------------------------------------------------------------
+
+Two trials ran the tree stage and the global route from the placement of
+run place-split-1 (the flow's placement since commit 1831f22), each in a
+clone and build folder of its own at 7 threads; place-split-1's own tree and
+global route (8 threads) are the reference. Neither change is in the flow.
+
+*Trial cts-macro-slow-1* tunes the macro chains at the slow corner (a
+``MACRO_CLOCK_CORNER`` of ``slow`` beside ``CLOCK_CORNER``, lead 50 ps), so
+that the lead, which exists for the setup of the paths into the macros, is
+50 ps where setup is judged. The chains came out 10 to 14 buffers long
+against 7 to 10, six groups within 10 ps of the 50 ps lead at SS and
+``tail2``/``tail3`` 19.1 ps short of it after eight rounds. An own session of
+OpenROAD on each tree database (both corners, the stage's placement
+estimate) read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - After the tree stage and its repairs
+     - place-split-1
+     - cts-macro-slow-1
+   * - Paths into the macros, setup at SS (ps)
+     - +28.3
+     - +59.1
+   * - Paths into the macros, hold at FF (ps)
+     - +25.2
+     - +5.1
+   * - Paths from the macros' first read pin, setup / hold (ps)
+     - +257.1 / +11.5
+     - +257.0 / +11.5
+   * - Hold buffers at the tree stage
+     - 1,767
+     - 1,790
+   * - Tree stage: setup at SS, hold at FF (ps)
+     - -28.6, +4.7
+     - -24.9, +4.7
+   * - Global route after repair: setup at SS, hold at FF (ps)
+     - -20.1, -51.4 (TNS -3,432.9)
+     - -64.1, -31.2 (TNS -5,699.8)
+
+The paths into the macros gain 31 ps of setup and give 20 ps of hold at FF,
+as expected. They do not bind: the setup misses of every run are in the
+merger, the lanes' first stage and ``wr_ready``, and clean-3's paths into
+the macros met setup at SS by 21.3 ps with the larger lead. The global
+route's worst path (-64.1 ps, ``merger.word_address[2]_reg`` to
+``output_stage.slots[4].held[282]_reg``) does not touch the macro clocks;
+the repair at global route started from -118.5 ps here against -344.0 ps
+in place-split-1, so the gap after repair is the repair's spread and not
+the lead's doing. The trial is not taken: it moves slack from hold at FF to
+setup on paths that have setup to spare. The plan's correction (Plan,
+Macro clock lead) stands, and the lead is written there as a fast-corner
+figure.
+
+*Trial cts-leaf-chains-1* threads each scan chain leaf by leaf after the
+tree is built and before the stage's repairs. On place-split-1's tree every
+one of the 630 strings of hold buffers that ended on a scan input lay
+between flops on two different leaf nets; 4,181 of the 11,089 chain hops
+crossed leaves, on 834 leaf nets. Within each chain the flops are regrouped
+by the net that drives their clock pin, the leaves in the order in which the
+chain first reached them and the flops of a leaf in their chain order; the
+first and last flops stay with their ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - After the tree stage and its repairs
+     - place-split-1
+     - cts-leaf-chains-1
+   * - Chain hops between leaves
+     - 4,181
+     - 889
+   * - Chain length, sum of hop distances (um)
+     - 53,262
+     - 73,288
+   * - Hold buffers at the tree stage
+     - 1,767
+     - 1,035
+   * - Strings of hold buffers ending on a scan input
+     - 630
+     - 80
+   * - Tree stage: setup at SS, hold at FF (ps)
+     - -28.6, +4.7
+     - -28.6, +4.7
+   * - Global route after repair: setup at SS, hold at FF (ps)
+     - -20.1, -51.4 (TNS -3,432.9)
+     - -38.3, -45.6 (TNS -6,405.0)
+   * - Global route, overflow
+     - 0
+     - 0
+   * - 6_final, own extraction: setup at SS, hold at FF (ps)
+     - -25.5, -24.8 (TNS -694.4)
+     - -46.7, -39.8 (TNS -4,104.6)
+   * - 6_final, register inputs missing hold at either corner
+     - 136 D (-367.5 ps in all), 65 SI (-523.2)
+     - 377 D (-4,774.0 ps in all), 20 SI (-239.1)
+
+Threading by leaf takes 42% of the tree stage's hold buffers away, at the
+cost of 20 mm more chain wire, and the scan inputs that miss hold on the
+routed wires fall from 65 to 20. At global route the setup worst is the
+``wr_ready`` path into ``control.committed[4]_reg``, which the chains do not
+touch. The trial was routed to 6_final (detailed route at 7 threads, no
+marker after it) and read on the flow's own extraction, and by an own
+session of OpenROAD on that extraction for the hold misses by pin: the
+functional hold misses at D pins grew from 136 to 377 endpoints and from
+-0.37 to -4.77 ns in all, and setup is 21 ps worse. Why functional hold grew
+when only scan connections changed has not been read; the setup repair at
+global route, which started from -148.7 ps here against -344.0 ps, took a
+different course, and that is one candidate. Sign-off was not run on this
+6_final. The trial is not taken: the ECOs would have to repair some 240 more
+hold endpoints than on place-split-1, for 45 fewer scan ones. Adopting it
+would also need the chain order after the tree to reach the scan simulation
+and the hand-off in place of the placement's.
+
 Checks seen to fail
 -------------------
 
