@@ -5,7 +5,7 @@ export ROUTE_BUILD ROUTE_THREADS FAST_LIBS SLVT_MAX_PCT CTS_ROOT_BUFFER CTS_BUFF
 	MACRO_CLOCK_BUFFER MACRO_CLOCK_GROUP MACRO_CLOCK_LEAD MACRO_CLOCK_TOLERANCE MACRO_CLOCK_TRIES \
 	MACRO_CLOCK_STEP_GUESS ECO_SKEW_STEP ECO_SKEW_PORT_LIMIT ECO_TRIM_EARLY ECO_SLEW_ROUNDS ECO_CLOCK_SLEW ECO_CLOCK_ROUNDS ECO_CLOCK_REACH ECO_CLOCK_BUFFER ECO_SCAN_ENABLE_MARGIN ECO_SCAN_ENABLE_LINKS \
 	ECO_SCAN_ENABLE_DRIVER ECO_SCAN_ENABLE_LINK WIRE_RC_SIGNAL_RES WIRE_RC_SIGNAL_CAP ECO2_SETUP_MARGIN ECO2_REPEATER ECO2_EARLY_GATE ECO2_EARLY_LEVELS ECO2_SLEW_MARGIN \
-	ECO_ROUTE_CELL_MARGIN ECO_ROUTE_END_ITERATION ECO_ROUTE_ATTEMPTS VIA_RESISTANCES SHIFT_SDC SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_MAX_PASSES SLVT_CELLS HOLD_CELLS \
+	ECO3_SETUP_MARGIN ECO3_ROUNDS ECO_ROUTE_CELL_MARGIN ECO_ROUTE_END_ITERATION ECO_ROUTE_ATTEMPTS VIA_RESISTANCES SHIFT_SDC SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_MAX_PASSES SLVT_CELLS HOLD_CELLS \
 	GROUTE_ADJUSTMENT DROUTE_END_ITERATION FILL_CELLS M8_RESISTANCE M9_RESISTANCE
 
 ROUTE_LOGS = $(ROUTE_BUILD)/logs
@@ -15,7 +15,7 @@ ECO_SCRIPT_7_eco = flow/eco.tcl
 ECO_SCRIPT_8_eco = flow/eco2.tcl
 ROUTE_RUN = openroad -no_splash -exit -threads $(ROUTE_THREADS)
 
-.PHONY: cts groute droute final eco eco2 gds eco-gds eco2-gds clock-report check-slvt check-slvt-bad clean-route
+.PHONY: cts groute droute final eco eco2 eco3 gds eco-gds eco2-gds eco3-gds clock-report check-slvt check-slvt-bad clean-route
 
 cts: $(ROUTE_BUILD)/4_cts.odb
 groute: $(ROUTE_BUILD)/5_1_grt.odb
@@ -26,6 +26,8 @@ eco: $(ROUTE_BUILD)/7_eco.odb
 eco-gds: $(ROUTE_BUILD)/7_eco.gds
 eco2: $(ROUTE_BUILD)/8_eco.odb
 eco2-gds: $(ROUTE_BUILD)/8_eco.gds
+eco3: $(ROUTE_BUILD)/9_eco.odb
+eco3-gds: $(ROUTE_BUILD)/9_eco.gds
 
 # Each stage reads the checkpoint before it
 $(ROUTE_BUILD)/4_cts.odb: flow/cts.tcl $(ROUTE_BUILD)/3_place.odb $(FUNC_SDC) $(MACRO_LIB)
@@ -100,10 +102,28 @@ $(ECO_STAGES:%=$(ROUTE_BUILD)/%.odb): flow/config.mk flow/eco_route.tcl flow/eco
 	echo "route: $$stage.odb took $$(( $$(date +%s) - start )) s"; \
 	grep -h "^eco: " $(ROUTE_LOGS)/$${stage}_route_$$attempt.log
 
+# Threshold ECO on the routed database (flow/eco3.tcl): each cell on a path
+# with less than ECO3_SETUP_MARGIN ps of setup at the slow corner takes its
+# SLVT twin, whose layout differs only in the threshold layers, for up to
+# ECO3_ROUNDS rounds; no wire changes. Its settings live here and not in
+# flow/config.mk, on which every stage before it depends.
+ECO3_SETUP_MARGIN = 5
+ECO3_ROUNDS = 6
+$(ROUTE_BUILD)/9_eco.odb: flow/eco3.tcl $(ROUTE_BUILD)/8_eco.odb $(ROUTE_BUILD)/8_eco.spef
+	@mkdir -p $(ROUTE_LOGS) $(ROUTE_BUILD)/reports
+	@echo "route: 9_eco.odb by flow/eco3.tcl, log in $(ROUTE_LOGS)/9_eco.log"
+	@cp flow/eco3.tcl $(ROUTE_LOGS)/9_eco.tcl
+	@start=$$(date +%s); \
+	$(ROUTE_RUN) $(ROUTE_LOGS)/9_eco.tcl > $(ROUTE_LOGS)/9_eco.log 2>&1 || \
+	  { tail -5 $(ROUTE_LOGS)/9_eco.log; exit 1; }; \
+	echo "route: 9_eco.odb took $$(( $$(date +%s) - start )) s"; \
+	grep -h "^eco[0-9]*: \(round\|before\|after\|9_eco\|[0-9]* cells\)" $(ROUTE_LOGS)/9_eco.log || true
+
 # The final and ECO stages write their DEF, netlist and parasitics with the database
 $(ROUTE_BUILD)/6_final.def $(ROUTE_BUILD)/6_final.v $(ROUTE_BUILD)/6_final.spef: $(ROUTE_BUILD)/6_final.odb ;
 $(ROUTE_BUILD)/7_eco.def $(ROUTE_BUILD)/7_eco.v $(ROUTE_BUILD)/7_eco.spef: $(ROUTE_BUILD)/7_eco.odb ;
 $(ROUTE_BUILD)/8_eco.def $(ROUTE_BUILD)/8_eco.v $(ROUTE_BUILD)/8_eco.spef: $(ROUTE_BUILD)/8_eco.odb ;
+$(ROUTE_BUILD)/9_eco.def $(ROUTE_BUILD)/9_eco.v $(ROUTE_BUILD)/9_eco.spef: $(ROUTE_BUILD)/9_eco.odb ;
 
 # Stream the GDS from the DEF
 # The layer map is the platform's .lyt. Its LEF paths are written relative to
@@ -147,4 +167,4 @@ check-slvt-bad:
 	@echo "check-slvt-bad: $$(grep -m1 '^slvt_share: FAIL' $(ROUTE_LOGS)/check_slvt_bad.log)"
 
 clean-route:
-	rm -f $(ROUTE_STAGES:%=$(ROUTE_BUILD)/%.odb) $(ROUTE_BUILD)/6_final.* $(ROUTE_BUILD)/7_eco.* $(ROUTE_BUILD)/8_eco.*
+	rm -f $(ROUTE_STAGES:%=$(ROUTE_BUILD)/%.odb) $(ROUTE_BUILD)/6_final.* $(ROUTE_BUILD)/7_eco.* $(ROUTE_BUILD)/8_eco.* $(ROUTE_BUILD)/9_eco.*

@@ -390,3 +390,33 @@ page named in the last column.
      - 0 after each ECO route; routing, drc, lvs pass
      - 10,159 (sign-off)
      - Routing, clean-3 to its verdict
+   * - cts-macro-slow-1
+     - 28f46b1 with the macro chains tuned at the slow corner (not committed)
+     - tree stage and global route from place-split-1's placement, 7 threads
+     - -64.1 (global route, after repair)
+     - -891.4
+     - -31.2 (FF)
+     - 0
+     - n/a
+     - n/a
+     - Clock tree, trials on place-split-1's placement
+   * - cts-leaf-chains-1
+     - 28f46b1 with the chains threaded by leaf after the tree (not committed)
+     - tree stage to 6_final from place-split-1's placement, 7 threads; 1,035 hold buffers at the tree against 1,767
+     - -46.7 (6_final, own extraction)
+     - -501.5
+     - -39.8 (FF)
+     - 0
+     - 0 after the route
+     - n/a
+     - Clock tree, trials on place-split-1's placement
+   * - clean-4
+     - 28f46b1 (stages to 6_final those of place-split-1, the flow's placement since 1831f22)
+     - make signoff on a clean clone whose build folder held place-split-1's stages: both ECOs with the clock round, routed whole on kept guides; SIGNOFF OPEN, slack open (on its pending row)
+     - -12.1
+     - -24.4 (3 endpoints)
+     - +2.0 (FF)
+     - 0
+     - 0 after each ECO route; routing, drc, lvs pass
+     - 10,188 (sign-off)
+     - Routing, clean-4

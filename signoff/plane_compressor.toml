@@ -2,9 +2,10 @@
 include = "signoff/plane_compressor.limits.toml"
 design = "design.json"
 
-# The final views are the second ECO's; -D final=7_eco judges those before it
+# The final views are the threshold ECO's (9_eco); -D final=8_eco or 7_eco
+# judges those before it
 [vars]
-final = "8_eco"
+final = "9_eco"
 
 [files]
 synth = "build/synth/plane_compressor.v"

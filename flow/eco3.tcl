@@ -1,0 +1,191 @@
+# Threshold ECO on the routed database
+# On run clean-4 the second ECO left setup at -12.1 ps at SS on three
+# endpoints of the lanes' first-stage compare (sign-off agreed to the tenth
+# of a picosecond with its extraction), with hold met everywhere. Another
+# ECO with a route costs about 1.6 hours. A cell and its SLVT twin differ
+# only in the threshold implants: the same size, pins and metal, so a
+# swap needs no new wire. Each cell on a path with less than
+# ECO3_SETUP_MARGIN ps of setup at the slow corner, on the second ECO's
+# extraction, takes its SLVT twin, for up to ECO3_ROUNDS rounds; scan flops
+# too. Clock gates, delay cells (there for hold), tree cells (marked
+# do-not-touch) and physical cells keep theirs. A swap whose twin differs in
+# any pin or obstruction shape other than its threshold implant, or swaps
+# that take hold in either mode below zero (or below its value before them,
+# where that was negative), stop the stage.
+# On clean-4's 8_eco a session of this script swapped 48 cells in one round
+# and took setup at SS from -12.1 to -5.2 ps on that extraction, hold
+# unchanged (+2.0 ps at FF). Every cell left on the worst path, wr_ready into
+# control.committed[4], is SLVT already; without the flops it stopped at
+# -7.9 ps (42 cells). The first version's shape check stopped at
+# AND2x2_ASAP7_75t_SL, whose implant layers differ from the LVT cell's.
+
+define_corners slow fast
+suppress_message STA 1212
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+read_liberty -corner slow $::env(MACRO_LIB)
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_liberty -corner fast $::env(MACRO_LIB)
+read_db $::env(ROUTE_BUILD)/8_eco.odb
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CTS_CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GROUTE_ADJUSTMENT)
+set block [ord::get_db_block]
+set build $::env(ROUTE_BUILD)
+set reports $build/reports
+set stage 9_eco
+# A master swap reports its nets to the global router, which must hold the
+# routed guides for it (a session without this stopped with a crash in the
+# router's callback at the first swap).
+if {![grt::have_routes]} {
+  utl::error FLW 185 "eco3: the routed database holds no global routes"
+}
+global_route -start_incremental
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/8_eco.spef
+}
+
+proc report_slack {tag} {
+  foreach corner {slow fast} {
+    puts [format "eco3: %s %s, func setup %.1f ps, tns %.1f ps, hold %.1f ps, tns %.1f ps" $tag $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+}
+proc shift_hold {} {
+  read_sdc $::env(SHIFT_SDC)
+  unset_case_analysis [get_ports scan_en]
+  set worst [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+  read_sdc $::env(FUNC_SDC)
+  return $worst
+}
+report_slack "before"
+set func_hold_before [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+set shift_hold_before [shift_hold]
+puts [format "eco3: before, shift hold %.1f ps" $shift_hold_before]
+
+# The SLVT twin of a master, or nothing
+proc slvt_twin {master} {
+  if {![regexp {^(.+)_ASAP7_75t_(L|R)$} [$master getName] -> stem vt]} {
+    return ""
+  }
+  if {[regexp {^(HB|DFF|ICG|TAP|FILL|DECAP|TIE)} $stem]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
+  return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+
+# Every pin and obstruction shape of a master, in its own coordinates
+proc shapes {master} {
+  set list [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend list [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    set name [expr {$layer eq "NULL" ? "" : [$layer getName]}]
+    # The threshold implant (LVTN, SLVTN, ...) is what the twins differ in
+    regsub {^(SL|L|R)?VT([NP])$} $name {VT\2} name
+    lappend list [list OBS $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $list]
+}
+
+set swapped {}
+for {set round 1} {$round <= $::env(ECO3_ROUNDS)} {incr round} {
+  set count 0
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+                  -endpoint_path_count 4 -slack_max $::env(ECO3_SETUP_MARGIN)] {
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+      }
+      set master [$inst getMaster]
+      set twin [slvt_twin $master]
+      if {$twin eq ""} {
+        continue
+      }
+      if {[shapes $master] ne [shapes $twin]} {
+        utl::error FLW 186 "eco3: [$twin getName] differs from [$master getName] in its pins or obstructions"
+      }
+      if {![$inst swapMaster $twin]} {
+        utl::error FLW 187 "eco3: [$inst getName] could not take [$twin getName]"
+      }
+      lappend swapped "[$inst getName] [$master getName] [$twin getName]"
+      incr count
+    }
+  }
+  report_slack "round $round, $count cells to SLVT,"
+  if {!$count} {
+    break
+  }
+}
+foreach line $swapped {
+  puts "eco3: $line"
+}
+puts "eco3: [llength $swapped] cells swapped to their SLVT twins"
+
+# Hold may not fall below zero, or below a negative value before the swaps
+set func_hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+set shift_hold_after [shift_hold]
+puts [format "eco3: after, func hold %.1f ps, shift hold %.1f ps" $func_hold $shift_hold_after]
+if {$func_hold < min(0.0, $func_hold_before) || $shift_hold_after < min(0.0, $shift_hold_before)} {
+  utl::error FLW 188 "eco3: the swaps took hold below its value before them"
+}
+
+# Write the views; no wire, fill or supply connection has changed
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_db $build/$stage.odb
+write_def $build/$stage.def
+write_verilog -remove_cells $physical $build/$stage.v
+
+# Time on a new extraction of the same wires
+foreach {layer ohms} $::env(VIA_RESISTANCES) {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/$stage.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/$stage.spef
+}
+report_design_area
+foreach corner {slow fast} {
+  puts [format "eco: %s %s, func setup %.1f ps, tns %.1f ps, hold %.1f ps, tns %.1f ps" $stage $corner \
+    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+}
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -digits 1 > $reports/${stage}_hold.rpt
+read_sdc $::env(SHIFT_SDC)
+unset_case_analysis [get_ports scan_en]
+foreach corner {slow fast} {
+  puts [format "eco: %s %s, shift hold %.1f ps, tns %.1f ps" $stage $corner \
+    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+}
