@@ -10,7 +10,28 @@ parameter buffer. Its per-bin state, tails and word counts sit in thirteen
 256x128 shapes with every latency kept. An AHB-Lite slave on the 400 MHz
 fabric clock holds the region settings, counters and overflow interrupt.
 
-![Clock wires, cells and macros of run clean-3's final layout (8_eco, commit bc3dd77)](runs/plane_compressor_final_layout.png)
+![Clock wires, cells and macros of run clean-4's final layout (8_eco, commit 28f46b1)](runs/plane_compressor_final_layout.png)
+
+## Latest run
+
+Run clean-4 is `make signoff` on a clean clone of commit 28f46b1 whose
+build folder held run place-split-1's stages up to 6_final (the flow's
+placement with buffer trees by location since commit 1831f22); make ran the
+two ECOs, the GDS, the whole sign-off and every project check (Full build
+and sign-off below; runs/Routing, section Clean-4). Its verdict is
+`SIGNOFF OPEN`, with slack the only open item, on its pending row:
+
+- setup -12.1 ps at func SS on 3 endpoints (24.4 ps in all), from
+  `capture.beat_state[99]_reg` into `lanes[2].lane_unit.held_highest[0]_reg`;
+- hold met at every corner in both modes (+2.0 ps at FF);
+- clocks pass: no register clock pin over 60 ps of slew at TT (48.7 ps at
+  most), since both ECOs give a far clock pin a buffer of its own.
+
+Every other check passes, routing, the deck and LVS among them, and so does
+each project check. **The design is not signed off.** Commit 1e344a9 adds
+a threshold ECO on the routed database (9_eco, flow/eco3.tcl), which swaps
+the cells of paths with less than 5 ps of setup to their SLVT twins with no
+wire change; on clean-4's extraction it read -5.2 ps.
 
 ## Release 1.0
 
@@ -47,11 +68,12 @@ own static drop 1.34% on VDD and 1.55% on VSS, against sign-off's 1.39% and
 1.67%. The open items and their best figures are in
 signoff/pending and under What is closed and what is open below.
 
-Commits after the release change the flow for the next run and records
-only: detailed placement now puts buffer trees by location on data nets of
-many loads (run place-split-1, which took 6_final from -65.5 to -25.3 ps of
-setup by sign-off), and signoff/pending follows clean-3. No `make signoff`
-has run at those commits.
+Commits after the release change the flow: detailed placement puts buffer
+trees by location on data nets of many loads (1831f22), both ECOs give far
+register clock pins a clock buffer of their own (28f46b1), and a threshold
+ECO follows them (1e344a9). Run clean-4 (Latest run) is `make signoff` at
+28f46b1. No release has been declared since 1.0, and `signoff run
+--release` has not run on clean-4's views.
 
 ## RTL freeze
 
@@ -72,34 +94,34 @@ report, a review or a failing test.
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the
 specification's uncertainty, hold at the fast corner too. Each row names the
-run and the commit that gave it; run clean-3, the release's final run, is at
-commit bc3dd77, and place-split-1 ran the placement stage that commit 1831f22 has.
+run and the commit that gave it; run clean-4 is at commit 28f46b1, run
+clean-3, the release's final run, at commit bc3dd77.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 937.2 ps | WNS -27.3 ps at SS (45 endpoints) on clean-3's final layout; -75.1 ps on its first ECO (own extraction) and -65.5 ps on its 6_final; -25.3 ps on place-split-1's 6_final (placement with buffer trees by location, no ECO) | clean-3 (bc3dd77), whole sign-off run; place-split-1 (1831f22) |
-| Fabric clock | 2.5 ns | met at every corner | clean-3, whole sign-off run |
-| Hold | 10 ps uncertainty, every corner | -2.9 ps at FF in both modes (2 endpoints); met at SS and TT | clean-3, whole sign-off run |
-| Scan shift | 10 ns | setup met in shift at every corner; hold as above | clean-3, whole sign-off run |
-| Slew, capacitance, fanout | the kit's and the specification's limits | no pin over at any corner in either mode | clean-3, whole sign-off run |
+| Core clock | 937.2 ps | WNS -12.1 ps at SS (3 endpoints, 24.4 ps in all) on clean-4's final layout; -11.5 ps on its first ECO and -25.5 ps on its 6_final (own extraction); -27.3 ps on clean-3's final layout (release 1.0) | clean-4 (28f46b1), whole sign-off run; clean-3 (bc3dd77) |
+| Fabric clock | 2.5 ns | met at every corner | clean-4, whole sign-off run |
+| Hold | 10 ps uncertainty, every corner | met at every corner in both modes: +2.0 ps at FF, +5.8 at TT, +13.3 at SS | clean-4, whole sign-off run |
+| Scan shift | 10 ns | setup and hold met in shift at every corner | clean-4, whole sign-off run |
+| Slew, capacitance, fanout | the kit's and the specification's limits | no pin over at any corner in either mode | clean-4, whole sign-off run |
 | Latency, accept to any completed word | at most 10 edges | 10 | bench, `FIGURE latency_cycles` (doc/measurements.rst, dfc55b3) |
 | Latency, accept to the state and tail write into the macros | at most 10 edges | 8 | `make macro-writes`, `FIGURE macro_write_latency_cycles` (dfc55b3) |
 | Same-bin interval x lanes | at most 12 | 2.0 x 6 = 12 | bench, workload run |
 | `LANES` | 6 planned, 4 to 6 accepted | 6 | bench, `FIGURE lanes` |
 | Cells | about 46,000 (92,000 in the limits) | 67,326 at synthesis | sign-off size check on 113a68c |
-| Macros | thirteen 256x64, no withdrawn shape | 13 `fakeram_256x64` and no withdrawn shape in the synthesized and final netlists, the placed, routed and final databases and the GDS | `make check-withdrawn`, `make check-withdrawn-layout` on clean-3's views (bc3dd77); doc/rebank.rst has the proof on route-3-eco's views (a3f97b5) |
+| Macros | thirteen 256x64, no withdrawn shape | 13 `fakeram_256x64` and no withdrawn shape in the synthesized and final netlists, the placed, routed and final databases and the GDS | `make check-withdrawn`, `make check-withdrawn-layout` on clean-4's views (28f46b1); doc/rebank.rst has the proof on route-3-eco's views (a3f97b5) |
 | Outline | 1.6:1 at 52% starting utilization | 232.7 x 145.5 um, 1.599:1, 52.0% | place-3 |
 | Line and branch coverage | 90% each | 100% of 403 lines and 168 branches | `signoff run --only coverage` |
 | Mutants | 85% and 70% | 30 of 30 drawn, 20 of 20 in control | `signoff run --only bench,mutants` on dfc55b3 |
-| Scan chains | eight, shift through every one | all eight shift on the final netlist | `make scan-sim` on clean-3's 8_eco.v |
-| Control outputs after reset | never unknown | known on the synthesized and final netlists | `make xprop-sim` on clean-3's views |
+| Scan chains | eight, shift through every one | all eight shift on the final netlist | `make scan-sim` on clean-4's 8_eco.v |
+| Control outputs after reset | never unknown | known on the synthesized and final netlists | `make xprop-sim` on clean-4's views |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | `make check-floorplan` |
-| Equivalence, RTL match, structure, crossings, gate simulation | pass | pass on the final netlist | clean-3, whole sign-off run |
-| Static IR drop | 3% per rail at 2.0 mW a macro | 1.67% (11.7 mV, VSS) and 1.39% (9.7 mV, VDD) at 54.4 mW, 26.2 mW of it in the macros | clean-3, whole sign-off run |
-| Clock port registers | within the clocks check's bar of the mean | clk within 37.3 ps of the mean at SS (bar 46.9 ps), hclk within 5.0 ps; the clocks check fails on one clock pin's slew at TT (64.4 ps against 60) | clean-3, `make clock-report` and sign-off |
-| Macro clock lead | about 50 ps (finding 5) | 41.3 to 59.8 ps at FF (80.4 to 110.0 at SS) | clean-3, `make clock-report` |
-| Router markers | none | none: clean-3's final layout passes the routing check, and each ECO route ended with no marker | clean-3 |
-| DRC, LVS, antennas | clean | DRC passes (the deck on 72 of 360 windows; 48,449 markers in 17 rules that stock blocks break too are not judged), LVS passes (metal traced to the cells' pins; the kit has no LVS deck), antennas not applicable (no antenna rules in the kit) | clean-3, whole sign-off run |
+| Equivalence, RTL match, structure, crossings, gate simulation | pass | pass on the final netlist | clean-4, whole sign-off run |
+| Static IR drop | 3% per rail at 2.0 mW a macro | 1.66% (11.6 mV, VSS) and 1.39% (9.7 mV, VDD) at 54.5 mW, 26.2 mW of it in the macros | clean-4, whole sign-off run |
+| Clock port registers | within the clocks check's bar of the mean | clk within 15.9 ps of the mean at SS (bar 46.9 ps), hclk within 5.0 ps; no register clock pin over 60 ps of slew at TT (48.7 ps at most) | clean-4, sign-off's clocks check |
+| Macro clock lead | about 50 ps (finding 5) | 44.6 to 61.1 ps at FF (93.7 to 112.0 at SS) | clean-4, `make clock-report` |
+| Router markers | none | none: clean-4's final layout passes the routing check, and each ECO route ended with no marker | clean-4 |
+| DRC, LVS, antennas | clean | DRC passes (the deck on 72 of 360 windows; 48,668 markers in 17 rules that stock blocks break too are not judged), LVS passes (metal traced to the cells' pins; the kit has no LVS deck), antennas not applicable (no antenna rules in the kit) | clean-4, whole sign-off run |
 
 The macro's Liberty is the kit's typical-only placeholder view, so every
 figure that rests on it is an estimate.
@@ -116,8 +138,9 @@ mutants (30 of 30) and coverage (100%), the constraints of both modes,
 synthesis, floorplan, the power grid from M1 to M9 with its feed points at
 the bump sites, scan swap and eight chains, placement, the clock tree,
 global routing without overflow, detailed routing and both ECO routes with
-no marker, fill, the GDS, the deck and LVS (run clean-3), slew, capacitance
-and fanout at every corner (clean-3), static IR drop, the hand-off views
+no marker, fill, the GDS, the deck and LVS (run clean-4), slew, capacitance
+and fanout at every corner, hold at every corner in both modes and the
+clocks check (clean-4), static IR drop, the hand-off views
 (`make handoff`), the rebank note with its proof, the measurements and the
 integration notes. The clock rule's minimum width with double spacing is a
 correction of the plan, written in the Plan's section on the clock rule.
@@ -125,35 +148,36 @@ correction of the plan, written in the Plan's section on the clock rule.
 The project's own checks (scan shift and reset simulations on the final
 netlist, withdrawn shapes on every view including the GDS, SLVT share, feed
 points, floorplan and utilization, clock report, write latency into the
-macros) pass on clean-3's views, and each is seen to fail on a bad input.
-CI passed on commit 1831f22 in 934 s.
+macros) pass on clean-4's views, and each is seen to fail on a bad input.
+CI passed on commit 1831f22 in 934 s. The hand-off views and the
+integration notes (doc/integration.rst) hold release 1.0's figures (run
+clean-3); `make handoff` has not run on clean-4.
 
 Open, with the best figures:
 
-- Setup at func SS: -27.3 ps on clean-3's final layout (45 endpoints, 0.380
-  ns in all), from `offset.second_shift[0]_reg` into `merger.words[62]`. The
-  select nets of the merger's second shifter hang 100 to 131 loads on one
-  buffer, whose wire to the far loads takes up to 160 ps. Attempts, each
-  recorded in runs/: the fitted wire values at placement and the tree stage
-  (clean-2: 6_final -101.0 to -65.5 ps), a maximum wire length (place-mwl-1),
-  a fanout limit (place-fo-1) and gain buffering (place-gain-1) at placement,
-  all worse at global route; the two ECOs on kept guides (clean-3: -65.5 to
-  -75.1 to -27.3 ps); buffer trees by location at placement (place-split-1:
-  6_final -25.3 ps, 22 endpoints, no ECO run yet), in the flow since commit
-  1831f22 and not yet run through its ECOs or `make signoff`.
-- Hold at FF: -2.9 ps in both modes on clean-3 (2 endpoints), after the
-  second ECO's hold repair to 0 ps on its estimate.
-- Clock slew at TT: one pin, `fabric.clear_crossing.clear_size_word[0]_reg/CLK`,
-  at 64.4 ps against 60 (clean-2's 6_final had two pins at 67.1 ps). The
-  first ECO's clock rounds hold clock pins to 60 ps at the slow corner only,
-  and this pin, on the `hclk` gate of the clear crossing, is over at TT; the
-  cause has not been read further, and no attempt aimed at it has run.
-- The macro clock lead is tuned at the fast corner (41.3 to 59.8 ps on
-  clean-3 against about 50) and comes out at 80.4 to 110.0 ps at the slow
-  one (Plan, Corrections to the plan). Tuning it at the slow corner changes
-  the tree stage and needs a new run from there; it has not been tried.
-- Hold buffers: 3,207 in clean-3's final netlist; reordering the chains by
-  clock leaf after the tree has not been tried.
+- Setup at func SS: -12.1 ps on clean-4's final layout (3 endpoints, 24.4
+  ps in all), from the beat registers into the lanes' first-stage compare
+  (`lanes[2].lane_unit.held_highest[0]_reg`, 27 cells deep, its capture
+  clock already 28 ps after the launch clock). Attempts, each recorded in
+  runs/: the fitted wire values at placement and the tree stage (clean-2:
+  6_final -101.0 to -65.5 ps); a maximum wire length (place-mwl-1), a fanout
+  limit (place-fo-1) and gain buffering (place-gain-1) at placement, all
+  worse at global route; two ECOs on kept guides (clean-3: -27.3 ps); buffer
+  trees by location at placement (place-split-1: 6_final -25.3 ps) and with
+  both ECOs (clean-4: -12.1 ps); the macro lead tuned at SS and the chains
+  threaded by leaf at the tree stage (cts-macro-slow-1, cts-leaf-chains-1,
+  both worse at global route or 6_final). The threshold ECO (9_eco) read
+  -5.2 ps on clean-4's extraction, the rest of its worst path (`wr_ready`
+  into `control.committed[4]`) being SLVT already.
+- The macro clock lead is tuned at the fast corner (44.6 to 61.1 ps on
+  clean-4 against about 50) and comes out at 93.7 to 112.0 ps at the slow
+  one (Plan, Corrections to the plan). Tuned at the slow corner (trial
+  cts-macro-slow-1) it gave the paths into the macros 31 ps of setup, which
+  they did not need, for 20 ps of their hold at FF; not taken.
+- Hold buffers: 2,903 in clean-4's final netlist. Threading the chains by
+  clock leaf after the tree (trial cts-leaf-chains-1) took the tree stage's
+  from 1,767 to 1,035, but its 6_final had 377 functional hold misses
+  against 136, for a reason not yet read; not taken.
 - The ECO routes: the router's incremental mode stops with DRT-1231 at pins
   of untouched flops beside the ECO's new cells (runs eco-native-1 and
   clean-3), so each ECO routes every net again on the kept guides, about 1.6
@@ -195,7 +219,7 @@ route of eight threads running beside it.
 make signoff
 ```
 
-It rebuilds everything from a clean checkout to the second ECO's GDS, then
+It rebuilds everything from a clean checkout to the threshold ECO's GDS, then
 runs the whole `signoff run signoff/plane_compressor.toml` (both modes, slow,
 typical and fast corners) beside the project's own checks: the withdrawn-shape
 proof on the placed, routed and final databases, the final netlist and the
@@ -205,7 +229,11 @@ the scan shift and reset simulations on the final netlist, the write latency
 into the macros, and the bad cases of each check. The summary is in
 `build/signoff_summary.txt`.
 
-The two ECO stages (7_eco and 8_eco) edit the routed database inside an
+The threshold ECO (9_eco, flow/eco3.tcl) swaps the cells of the paths that
+the second ECO leaves within 5 ps of setup at SS to their SLVT twins, which
+differ only in the threshold implant, and writes new views and a new
+extraction with no wire changed; it stops if a twin's pins or metal differ
+or if hold falls below zero. The two routed ECO stages (7_eco and 8_eco) edit the routed database inside an
 incremental global route, which guides the nets that they change and keeps
 the other nets' guides, then route every net again on those guides, each
 routing attempt in a session of its own (flow/eco_finish.tcl). The router's
@@ -246,6 +274,17 @@ every net from the start, so that the second ECO and the sign-off ran as
 that commit has them. From the restart it took 7,449 s (second ECO 6,303 s)
 and ended with status 2, since the sign-off run failed; every project check
 passed. Its figures are in runs/signoff.csv.
+
+Run clean-4 is `make signoff` on a clean clone of commit 28f46b1, started
+at 21:56, whose build folder was filled beforehand with run place-split-1's
+synthesis, macro views and stages up to 6_final, their file times set in
+their own order after the clone's: no input of those stages changed between
+the commit that they were made at and 28f46b1 but `flow/config.mk`, whose
+changes are ECO settings. Make ran the two ECOs (5,762 s and 6,349 s), the
+GDS, the sign-off run and the project's checks, and ended with status 0
+after 13,243 s; the sign-off run's verdict is `SIGNOFF OPEN` (slack open on
+its pending row). It is not a run from an empty build folder; none has run
+since clean-2.
 
 ## Hand-off
 
