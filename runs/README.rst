@@ -420,3 +420,13 @@ page named in the last column.
      - 0 after each ECO route; routing, drc, lvs pass
      - 10,188 (sign-off)
      - Routing, clean-4
+   * - clean-5
+     - 1e344a9 (stages to 8_eco those of clean-4)
+     - make signoff in clean-4's clone: the threshold ECO (48 cells to their SLVT twins, no wire changed) as the final stage; SIGNOFF OPEN, slack open (on its pending row)
+     - -5.1
+     - -6.8 (2 endpoints)
+     - +2.0 (FF)
+     - 0
+     - routing, drc, lvs pass
+     - 10,188 (sign-off)
+     - Routing, clean-5

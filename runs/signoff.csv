@@ -14,9 +14,9 @@ plane_compressor,exceptions,29
 plane_compressor,hold_slack_ns,0.002029
 plane_compressor,max_delays_ns,0.937
 plane_compressor,period_ns,0.9372
-plane_compressor,power_mw,54.4965
+plane_compressor,power_mw,54.5014
 plane_compressor,same_bin_lane_cycles_per_item,12
-plane_compressor,setup_slack_ns,-0.012097
+plane_compressor,setup_slack_ns,-0.005121
 plane_compressor,synth_cells,67326
 plane_compressor,timed_endpoints,58125
 plane_compressor,wire_length_um,685157

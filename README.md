@@ -10,28 +10,34 @@ parameter buffer. Its per-bin state, tails and word counts sit in thirteen
 256x128 shapes with every latency kept. An AHB-Lite slave on the 400 MHz
 fabric clock holds the region settings, counters and overflow interrupt.
 
-![Clock wires, cells and macros of run clean-4's final layout (8_eco, commit 28f46b1)](runs/plane_compressor_final_layout.png)
+![Clock wires, cells and macros of run clean-5's final layout (9_eco, commit 1e344a9; its wires are clean-4's)](runs/plane_compressor_final_layout.png)
 
 ## Latest run
+
+Run clean-5 is `make signoff` at commit 1e344a9 in the clone of run
+clean-4, whose build folder held clean-4's stages; make ran the new
+threshold ECO (9_eco), its GDS, the whole sign-off and every project check
+(runs/Routing, sections Clean-4 and Clean-5). Its verdict is `SIGNOFF OPEN`,
+with slack the only open item, on its pending row:
+
+- setup -5.1 ps at func SS on 2 endpoints (6.8 ps in all), from `wr_ready`
+  into `control.committed[4]_reg`, whose data cells and capture flop are all
+  SLVT already;
+- hold met at every corner in both modes (+2.0 ps at FF);
+- clocks pass: no register clock pin over 60 ps of slew at TT (48.7 ps at
+  most), since both routed ECOs give a far clock pin a buffer of its own.
+
+Every other check passes, routing, the deck and LVS among them, and so does
+each project check. **The design is not signed off.**
 
 Run clean-4 is `make signoff` on a clean clone of commit 28f46b1 whose
 build folder held run place-split-1's stages up to 6_final (the flow's
 placement with buffer trees by location since commit 1831f22); make ran the
-two ECOs, the GDS, the whole sign-off and every project check (Full build
-and sign-off below; runs/Routing, section Clean-4). Its verdict is
-`SIGNOFF OPEN`, with slack the only open item, on its pending row:
-
-- setup -12.1 ps at func SS on 3 endpoints (24.4 ps in all), from
-  `capture.beat_state[99]_reg` into `lanes[2].lane_unit.held_highest[0]_reg`;
-- hold met at every corner in both modes (+2.0 ps at FF);
-- clocks pass: no register clock pin over 60 ps of slew at TT (48.7 ps at
-  most), since both ECOs give a far clock pin a buffer of its own.
-
-Every other check passes, routing, the deck and LVS among them, and so does
-each project check. **The design is not signed off.** Commit 1e344a9 adds
-a threshold ECO on the routed database (9_eco, flow/eco3.tcl), which swaps
-the cells of paths with less than 5 ps of setup to their SLVT twins with no
-wire change; on clean-4's extraction it read -5.2 ps.
+two routed ECOs, the GDS, the whole sign-off and every project check. Its
+verdict was `SIGNOFF OPEN` on slack alone: setup -12.1 ps at SS on 3
+endpoints (the lanes' first-stage compare), hold +2.0 ps at FF. Clean-5's
+stages up to 8_eco are clean-4's. Neither is a run from an empty build
+folder.
 
 ## Release 1.0
 
@@ -71,9 +77,9 @@ signoff/pending and under What is closed and what is open below.
 Commits after the release change the flow: detailed placement puts buffer
 trees by location on data nets of many loads (1831f22), both ECOs give far
 register clock pins a clock buffer of their own (28f46b1), and a threshold
-ECO follows them (1e344a9). Run clean-4 (Latest run) is `make signoff` at
-28f46b1. No release has been declared since 1.0, and `signoff run
---release` has not run on clean-4's views.
+ECO follows them (1e344a9). Runs clean-4 and clean-5 (Latest run) are `make
+signoff` at 28f46b1 and 1e344a9. No release has been declared since 1.0,
+and `signoff run --release` has not run on their views.
 
 ## RTL freeze
 
@@ -94,14 +100,17 @@ report, a review or a failing test.
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the
 specification's uncertainty, hold at the fast corner too. Each row names the
-run and the commit that gave it; run clean-4 is at commit 28f46b1, run
-clean-3, the release's final run, at commit bc3dd77.
+run and the commit that gave it; run clean-5 is at commit 1e344a9 (its
+stages up to 8_eco those of clean-4 at 28f46b1), run clean-3, the release's
+final run, at commit bc3dd77. Clean-5 changed only cell thresholds, so the
+rows that name clean-4 for its wires, routing and clocks hold for clean-5,
+whose sign-off run gave the same figures for them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 937.2 ps | WNS -12.1 ps at SS (3 endpoints, 24.4 ps in all) on clean-4's final layout; -11.5 ps on its first ECO and -25.5 ps on its 6_final (own extraction); -27.3 ps on clean-3's final layout (release 1.0) | clean-4 (28f46b1), whole sign-off run; clean-3 (bc3dd77) |
+| Core clock | 937.2 ps | WNS -5.1 ps at SS (2 endpoints, 6.8 ps in all) on clean-5's final layout; -12.1 ps on clean-4's (3 endpoints), -11.5 ps on its first ECO and -25.5 ps on its 6_final (own extraction); -27.3 ps on clean-3's (release 1.0) | clean-5 (1e344a9) and clean-4 (28f46b1), whole sign-off runs; clean-3 (bc3dd77) |
 | Fabric clock | 2.5 ns | met at every corner | clean-4, whole sign-off run |
-| Hold | 10 ps uncertainty, every corner | met at every corner in both modes: +2.0 ps at FF, +5.8 at TT, +13.3 at SS | clean-4, whole sign-off run |
+| Hold | 10 ps uncertainty, every corner | met at every corner in both modes: +2.0 ps at FF, +5.8 at TT, +13.3 at SS | clean-4 and clean-5, whole sign-off runs |
 | Scan shift | 10 ns | setup and hold met in shift at every corner | clean-4, whole sign-off run |
 | Slew, capacitance, fanout | the kit's and the specification's limits | no pin over at any corner in either mode | clean-4, whole sign-off run |
 | Latency, accept to any completed word | at most 10 edges | 10 | bench, `FIGURE latency_cycles` (doc/measurements.rst, dfc55b3) |
@@ -113,8 +122,8 @@ clean-3, the release's final run, at commit bc3dd77.
 | Outline | 1.6:1 at 52% starting utilization | 232.7 x 145.5 um, 1.599:1, 52.0% | place-3 |
 | Line and branch coverage | 90% each | 100% of 403 lines and 168 branches | `signoff run --only coverage` |
 | Mutants | 85% and 70% | 30 of 30 drawn, 20 of 20 in control | `signoff run --only bench,mutants` on dfc55b3 |
-| Scan chains | eight, shift through every one | all eight shift on the final netlist | `make scan-sim` on clean-4's 8_eco.v |
-| Control outputs after reset | never unknown | known on the synthesized and final netlists | `make xprop-sim` on clean-4's views |
+| Scan chains | eight, shift through every one | all eight shift on the final netlist | `make scan-sim` on clean-4's 8_eco.v and clean-5's 9_eco.v |
+| Control outputs after reset | never unknown | known on the synthesized and final netlists | `make xprop-sim` on clean-4's and clean-5's views |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | `make check-floorplan` |
 | Equivalence, RTL match, structure, crossings, gate simulation | pass | pass on the final netlist | clean-4, whole sign-off run |
 | Static IR drop | 3% per rail at 2.0 mW a macro | 1.66% (11.6 mV, VSS) and 1.39% (9.7 mV, VDD) at 54.5 mW, 26.2 mW of it in the macros | clean-4, whole sign-off run |
@@ -148,27 +157,29 @@ correction of the plan, written in the Plan's section on the clock rule.
 The project's own checks (scan shift and reset simulations on the final
 netlist, withdrawn shapes on every view including the GDS, SLVT share, feed
 points, floorplan and utilization, clock report, write latency into the
-macros) pass on clean-4's views, and each is seen to fail on a bad input.
+macros) pass on clean-4's and clean-5's views, and each is seen to fail on
+a bad input.
 CI passed on commit 1831f22 in 934 s. The hand-off views and the
 integration notes (doc/integration.rst) hold release 1.0's figures (run
-clean-3); `make handoff` has not run on clean-4.
+clean-3); `make handoff` has not run on clean-4 or clean-5.
 
 Open, with the best figures:
 
-- Setup at func SS: -12.1 ps on clean-4's final layout (3 endpoints, 24.4
-  ps in all), from the beat registers into the lanes' first-stage compare
-  (`lanes[2].lane_unit.held_highest[0]_reg`, 27 cells deep, its capture
-  clock already 28 ps after the launch clock). Attempts, each recorded in
-  runs/: the fitted wire values at placement and the tree stage (clean-2:
-  6_final -101.0 to -65.5 ps); a maximum wire length (place-mwl-1), a fanout
-  limit (place-fo-1) and gain buffering (place-gain-1) at placement, all
-  worse at global route; two ECOs on kept guides (clean-3: -27.3 ps); buffer
-  trees by location at placement (place-split-1: 6_final -25.3 ps) and with
-  both ECOs (clean-4: -12.1 ps); the macro lead tuned at SS and the chains
-  threaded by leaf at the tree stage (cts-macro-slow-1, cts-leaf-chains-1,
-  both worse at global route or 6_final). The threshold ECO (9_eco) read
-  -5.2 ps on clean-4's extraction, the rest of its worst path (`wr_ready`
-  into `control.committed[4]`) being SLVT already.
+- Setup at func SS: -5.1 ps on clean-5's final layout (2 endpoints, 6.8 ps
+  in all), from `wr_ready` into `control.committed[4]_reg`, whose data cells
+  and capture flop are SLVT already; its capture leaf has one skew buffer
+  from the first ECO. Before the threshold ECO (clean-4, -12.1 ps) the worst
+  was the lanes' first-stage compare (27 cells deep, its capture clock
+  already 28 ps after the launch clock). Attempts, each recorded in runs/:
+  the fitted wire values at placement and the tree stage (clean-2: 6_final
+  -101.0 to -65.5 ps); a maximum wire length (place-mwl-1), a fanout limit
+  (place-fo-1) and gain buffering (place-gain-1) at placement, all worse at
+  global route; two ECOs on kept guides (clean-3: -27.3 ps); buffer trees by
+  location at placement (place-split-1: 6_final -25.3 ps) and with both ECOs
+  (clean-4: -12.1 ps); the threshold ECO (clean-5: -5.1 ps); the macro lead
+  tuned at SS and the chains threaded by leaf at the tree stage
+  (cts-macro-slow-1, cts-leaf-chains-1, both worse at global route or
+  6_final).
 - The macro clock lead is tuned at the fast corner (44.6 to 61.1 ps on
   clean-4 against about 50) and comes out at 93.7 to 112.0 ps at the slow
   one (Plan, Corrections to the plan). Tuned at the slow corner (trial
@@ -285,6 +296,12 @@ GDS, the sign-off run and the project's checks, and ended with status 0
 after 13,243 s; the sign-off run's verdict is `SIGNOFF OPEN` (slack open on
 its pending row). It is not a run from an empty build folder; none has run
 since clean-2.
+
+Run clean-5 is `make signoff` in the same clone brought to commit 1e344a9,
+which adds the threshold ECO and makes it the final stage: make took the
+stages up to 8_eco as built, ran 9_eco (290 s), its GDS, the sign-off run
+and the project's checks, and ended with status 0 after 1,414 s; the
+sign-off run's verdict is `SIGNOFF OPEN` (slack open on its pending row).
 
 ## Hand-off
 
