@@ -159,7 +159,8 @@ netlist, withdrawn shapes on every view including the GDS, SLVT share, feed
 points, floorplan and utilization, clock report, write latency into the
 macros) pass on clean-4's and clean-5's views, and each is seen to fail on
 a bad input.
-CI passed on commit 1831f22 in 934 s. The hand-off views and the
+`.ci/run` passed on a clean clone of commit 7ef90ab in 813 s, with an empty
+HOME. The hand-off views and the
 integration notes (doc/integration.rst) hold release 1.0's figures (run
 clean-3); `make handoff` has not run on clean-4 or clean-5.
 
@@ -221,8 +222,8 @@ It runs the model's self-test, `signoff run signoff/plane_compressor.toml
 --only lock,design,bench,coverage,mutants`, synthesis with the withdrawn-shape check,
 the flow through placement with `signoff run --early` on the placed database
 and the floorplan check, and the floorplan check's own bad cases. `.ci/run`
-calls it. It took 934 s on eight threads at commit 1831f22, with an ECO
-route of eight threads running beside it.
+calls it. It took 813 s on a clean clone of commit 7ef90ab, with nothing
+else running.
 
 ## Full build and sign-off
 
