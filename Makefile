@@ -6,8 +6,37 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_INC ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
+# Stage records
+# Each stage writes beside its output a record of what it is built from: the
+# hashes of its scripts, of the files they source, of the committed and kit
+# files its settings name and of the checkpoints it starts from, the settings
+# its scripts read and its tool's version. The record is rewritten only when
+# its content changes, and the stage depends on the record alone, so a stage
+# is redone for a changed input and never for a newer file time.
+# $(call stage_inputs,record,targets,files,checkpoints,tool command,settings)
+# The files are the stage's scripts and other committed or kit files, the
+# checkpoints are build files, made first, and the settings are the make
+# variables (NAME or NAME=VALUE) that the recipe passes on its command line.
+# Note that make -n lists every record's recipe and then every stage after
+# it, since it cannot know which records would change.
+define stage_inputs_rule
+$(if $(2),$(2): $(1) | $(3) $(4))
+$(1): $(4) FORCE
+	@python3 scripts/stage_inputs.py --out $$@ --tool '$(5)' $(3:%=--file %) \
+	  $$(addprefix --checkpoint ,$$(filter-out FORCE,$$^)) \
+	  $(foreach setting,$(6),--setting '$(if $(findstring =,$(setting)),$(setting),$(setting)=$$($(setting)))')
+endef
+stage_inputs = $(eval $(call stage_inputs_rule,$(strip $(1)),$(strip $(2)),$(strip $(3)),$(strip $(4)),$(strip $(5)),$(strip $(6))))
+
+FORCE:
+
+# Read the design's file list once, since every recipe exports it
+ifndef RTL_FILES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+ifndef RTL_INC
+RTL_INC := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
+endif
 export DESIGN FLOW_THREADS RTL_FILES RTL_INC DONT_USE_CELLS MACRO_LIB SYNTH_LIBS SYNTH_FLOP_LIB SYNTH_ADDER_MAP \
 	ABC_DELAY_PS ABC_DRIVER_CELL ABC_LOAD_FF TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT BUF_CELL_AND_PORTS
 
@@ -19,16 +48,20 @@ all: synth
 # Macros
 macros: $(USABLE_MACROS) $(MACRO_LIB)
 
-$(USABLE_MACROS) $(WITHDRAWN_MACROS) &: scripts/macro_list.py
+$(call stage_inputs,$(MACRO_BUILD)/macro_list.inputs,$(USABLE_MACROS) $(WITHDRAWN_MACROS),scripts/macro_list.py \
+	$(wildcard $(PLATFORM_DIR)/lef/*.lef),,python3 --version,PLATFORM_DIR MACRO_BUILD)
+$(USABLE_MACROS) $(WITHDRAWN_MACROS) &:
 	python3 scripts/macro_list.py --lef-dir $(PLATFORM_DIR)/lef --out $(MACRO_BUILD)
 
-$(MACRO_LIB): scripts/liberty_nopower.py $(MACRO_KIT_LIB)
+$(call stage_inputs,$(MACRO_BUILD)/$(MACRO_NAME).inputs,$(MACRO_LIB),scripts/liberty_nopower.py $(MACRO_KIT_LIB),,python3 --version)
+$(MACRO_LIB):
 	python3 scripts/liberty_nopower.py --lib $(MACRO_KIT_LIB) --out $@
 
 # Synthesis
 synth: $(SYNTH_NETLIST) synth-timing
 
-$(SYNTH_NETLIST): flow/synth.tcl flow/config.mk $(RTL_FILES) $(MACRO_LIB)
+$(call stage_inputs,$(SYNTH_BUILD)/$(DESIGN).inputs,$(SYNTH_NETLIST),flow/synth.tcl $(RTL_FILES),$(MACRO_LIB),yosys -V,SYNTH_BUILD)
+$(SYNTH_NETLIST):
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
 	@mkdir -p $(SYNTH_BUILD)
 	@echo "synth: $(words $(RTL_FILES)) RTL files, log in $(SYNTH_BUILD)/synth.log"
@@ -38,7 +71,9 @@ $(SYNTH_NETLIST): flow/synth.tcl flow/config.mk $(RTL_FILES) $(MACRO_LIB)
 # Cells by unit, from a second run that keeps the hierarchy
 synth-units: $(SYNTH_BUILD)/units/stat.json
 
-$(SYNTH_BUILD)/units/stat.json: flow/synth.tcl flow/config.mk $(RTL_FILES) $(MACRO_LIB)
+$(call stage_inputs,$(SYNTH_BUILD)/units/stat.inputs,$(SYNTH_BUILD)/units/stat.json,flow/synth.tcl $(RTL_FILES),$(MACRO_LIB),yosys -V, \
+	SYNTH_UNITS=1 SYNTH_BUILD=$(SYNTH_BUILD)/units)
+$(SYNTH_BUILD)/units/stat.json:
 	@mkdir -p $(SYNTH_BUILD)/units
 	@echo "synth-units: log in $(SYNTH_BUILD)/units/synth.log"
 	SYNTH_UNITS=1 SYNTH_BUILD=$(SYNTH_BUILD)/units yosys -c flow/synth.tcl -l $(SYNTH_BUILD)/units/synth.log > /dev/null
@@ -53,7 +88,11 @@ $(SYNTH_BUILD)/cell_count.txt: scripts/cell_count.py $(SYNTH_NETLIST) $(SYNTH_BU
 export SYNTH_NETLIST MACRO_LIB SLOW_LIBS
 $(SYNTH_BUILD)/timing_func.txt: TIMING_SDC = $(FUNC_SDC)
 $(SYNTH_BUILD)/timing_shift.txt: TIMING_SDC = $(SHIFT_SDC)
-$(SYNTH_BUILD)/timing_%.txt: flow/synth_timing.tcl $(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC)
+$(call stage_inputs,$(SYNTH_BUILD)/timing_func.inputs,$(SYNTH_BUILD)/timing_func.txt,flow/synth_timing.tcl, \
+	$(SYNTH_NETLIST) $(MACRO_LIB),sta -version,TIMING_MODE=func TIMING_SDC=$(FUNC_SDC))
+$(call stage_inputs,$(SYNTH_BUILD)/timing_shift.inputs,$(SYNTH_BUILD)/timing_shift.txt,flow/synth_timing.tcl, \
+	$(SYNTH_NETLIST) $(MACRO_LIB),sta -version,TIMING_MODE=shift TIMING_SDC=$(SHIFT_SDC))
+$(SYNTH_BUILD)/timing_%.txt:
 	@echo "synth-timing: $* mode, log in $@"
 	TIMING_MODE=$* TIMING_SDC=$(TIMING_SDC) sta -no_splash -no_init -threads $(FLOW_THREADS) -exit \
 	  flow/synth_timing.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }

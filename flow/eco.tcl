@@ -63,12 +63,22 @@ proc refresh_parasitics {} {
     read_spef -corner $corner $::env(ROUTE_BUILD)/6_final.spef
   }
 }
-read_sdc $::env(FUNC_SDC)
-foreach corner {slow fast} {
-  puts [format "eco: %s before, setup %.1f ps, tns %.1f ps, hold %.1f ps, tns %.1f ps" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+proc report_slack {stage} {
+  foreach corner {slow fast} {
+    puts [format "eco: %s %s, func setup %.1f ps, tns %.1f ps, hold %.1f ps, tns %.1f ps" $stage $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+  read_sdc $::env(SHIFT_SDC)
+  unset_case_analysis [get_ports scan_en]
+  foreach corner {slow fast} {
+    puts [format "eco: %s %s, shift hold %.1f ps, tns %.1f ps" $stage $corner \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+  read_sdc $::env(FUNC_SDC)
 }
+read_sdc $::env(FUNC_SDC)
+report_slack before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical_before.rpt
 
 # Record each cell and the pins of each net
@@ -160,11 +170,209 @@ for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
 }
 puts "eco: [llength [slew_violators]] pins over the slew limit on the extraction after $slew_sized sizings"
 
+# Split the long wires that miss slew
+# The pins still over the limit on route-3's ECO sat at the far ends of long
+# wires whose drivers were sized up already (BUFx5 to BUFx24). At the fast
+# corner more pins missed than at the slow one, since the wire's delay hardly
+# changes with the corner while the loads' pin capacitance is larger there. A
+# repeater halfway between the driver and the far loads takes those loads off
+# the driver's wire, and its input sees half the wire.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+refresh_parasitics
+proc pin_location {pin} {
+  global dbu
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    set bterm [sta::sta_to_db_port [sta::pin_port $pin]]
+    set box [$bterm getBBox]
+  } else {
+    set box [[$iterm getInst] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc slew_pins {corner} {
+  global reports
+  report_check_types -max_slew -violators -corner $corner > $reports/7_eco_slew_$corner.rpt
+  set handle [open $reports/7_eco_slew_$corner.rpt]
+  set text [read $handle]
+  close $handle
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      lappend pins $name
+    } elseif {[string match "*VIOLATED*" $line]} {
+      utl::error FLW 163 "eco: unparsed line in the slew report: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+set violating {}
+foreach corner {slow fast} {
+  foreach name [slew_pins $corner] {
+    set pin [get_pins $name]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict lappend violating $net $pin
+  }
+}
+set repeaters 0
+set clock_nets 0
+dict for {net_name pins} $violating {
+  set net [get_nets $net_name]
+  # A clock net over the limit is left alone: its loads are the tree's own
+  # buffers, which are do-not-touch, and insert_buffer stopped the stage on
+  # one with RSZ-3006 on clean-2's first ECO, which was routed again whole.
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    incr clock_nets
+    puts "eco: $net_name is a clock net over the slew limit, left to the tree"
+    continue
+  }
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    utl::error FLW 164 "eco: net $net_name has [llength $driver] drivers"
+  }
+  lassign [pin_location $driver] dx dy
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    lassign [pin_location $load] lx ly
+    set to_driver [expr {abs($lx - $dx) + abs($ly - $dy)}]
+    set near_violator 0
+    foreach pin $pins {
+      lassign [pin_location $pin] px py
+      if {abs($lx - $px) + abs($ly - $py) < $to_driver} {
+        set near_violator 1
+      }
+    }
+    if {$near_violator || [lsearch -exact $pins $load] >= 0} {
+      lappend far [get_full_name $load]
+      set sum_x [expr {$sum_x + $lx}]
+      set sum_y [expr {$sum_y + $ly}]
+    }
+  }
+  set x [expr {($dx + $sum_x / [llength $far]) / 2.0 / $dbu}]
+  set y [expr {($dy + $sum_y / [llength $far]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell $::env(ECO_REPEATER) -net $net -load_pins [get_pins $far] -location [list $x $y] \
+    -buffer_name eco_repeater -net_name eco_repeater_net
+  incr repeaters
+  set repeater NULL
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $far 0]]] -filter "direction==output"] {
+    set repeater [[sta::sta_to_db_pin $pin] getInst]
+  }
+  if {$repeater eq "NULL" || [[$repeater getMaster] getName] ne $::env(ECO_REPEATER)} {
+    utl::error FLW 166 "eco: the repeater on $net_name was not made"
+  }
+  # Check where it went, since the estimate follows the cell's place
+  lassign [$repeater getLocation] rx ry
+  if {abs($rx / double($dbu) - $x) > 2.0 || abs($ry / double($dbu) - $y) > 2.0} {
+    utl::error FLW 168 [format "eco: the repeater on %s is at (%.1f, %.1f), not (%.1f, %.1f)" $net_name \
+      [expr {$rx / double($dbu)}] [expr {$ry / double($dbu)}] $x $y]
+  }
+  puts [format "eco: %s, %d of its loads behind a repeater at (%.1f, %.1f)" $net_name [llength $far] $x $y]
+}
+puts "eco: $repeaters repeaters on nets over the slew limit, $clock_nets clock nets over it left alone"
+
+# Launch the lanes' operands earlier
+# The lane's first-stage compare (capture.beat_coefficients into
+# lanes[0].lane_unit.held_highest) missed setup by 58.0 ps on route-3-eco,
+# about 25 levels of SLVT logic with its launch clock 74 ps behind the capture
+# clock: the beat gate sits at the end of a chain of balancing buffers. The
+# paths into the beat registers had 183.7 ps of setup and the gate's enable
+# 499.8 ps. On route-3-eco's extraction with the placement estimate, four
+# levels up took the compare from -58.0 to +20.4 ps and the paths into the
+# beat registers to 115.5 ps, and left 115 hold endpoints at the fast corner
+# down to -29.8 ps for the hold repair below (runs/Routing). The gate's
+# clock pin now moves up only as many buffers of its chain, at most
+# ECO_EARLY_LEVELS, as the paths that its registers launch miss setup by
+# plus 5 ps, while the paths into them keep 5 ps; buffers left without a
+# load go.
+set gate_name $::env(ECO_EARLY_GATE)
+set gate [$block findInst $gate_name]
+if {$gate eq "NULL"} {
+  utl::error FLW 169 "eco: no instance $gate_name"
+}
+proc gated_registers {gate} {
+  # The registers below a clock gate, through its buffers
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[$inst getName] eq [$gate getName]} {
+        lappend registers [$pin instance]
+        break
+      }
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return $registers
+}
+proc worst_setup {args} {
+  set worst 1e30
+  foreach path [find_timing_paths {*}$args -path_delay max -corner slow -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+set registers [gated_registers $gate]
+if {![llength $registers]} {
+  utl::error FLW 171 "eco: no register below $gate_name"
+}
+set launched [worst_setup -from $registers]
+set captured [worst_setup -to $registers]
+set gate_clock [$gate findITerm CLK]
+set clock_net [$gate_clock getNet]
+set gate_arrival [get_property [get_pins $gate_name/CLK] arrival_max_rise]
+set passed {}
+set gain 0.0
+while {$launched + $gain < 5.0 && [llength $passed] < $::env(ECO_EARLY_LEVELS)} {
+  set driver [$clock_net getFirstOutput]
+  # Stop at the tree's root or a clock gate, which a new tree may put nearer
+  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isCoreAutoPlaceable]
+      || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    break
+  }
+  set buffer [$driver getInst]
+  set next_gain [expr {$gate_arrival - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+  if {$captured - $next_gain < 5.0} {
+    break
+  }
+  lappend passed $buffer
+  set gain $next_gain
+  set clock_net [[$buffer findITerm A] getNet]
+}
+if {[llength $passed]} {
+  disconnect_pin [[$gate_clock getNet] getName] $gate_name/CLK
+  connect_pin [$clock_net getName] $gate_name/CLK
+}
+set removed {}
+foreach buffer $passed {
+  set output [[$buffer findITerm Y] getNet]
+  if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+    lappend removed [$buffer getName]
+    set output_name [$output getName]
+    $buffer setDoNotTouch 0
+    delete_instance [$buffer getName]
+    delete_net $output_name
+  }
+}
+puts [format "eco: %s (%d registers) launches at %.1f ps and captures at %.1f ps of setup: %d levels up (%.1f ps) from %s; removed %s" \
+  $gate_name [llength $registers] $launched $captured [llength $passed] $gain [$clock_net getName] $removed]
+
 # Repair slew and capacitance, then setup
 refresh_parasitics
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) \
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+report_slack "after slew repair, estimated"
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) \
   -max_passes $::env(REPAIR_MAX_PASSES) -verbose
+report_slack "after setup repair, estimated"
 
 # Skew the clocks of registers that miss setup
 # Two paths missed setup after every repair: the lane's first-stage adder from
@@ -436,16 +644,18 @@ foreach entry [lsort -real -decreasing -index 0 $slvt] {
 puts [format "eco: %d of %d cells SLVT after repair, %d swapped back to LVT, %.1f%% left" \
   [llength $slvt] $cell_count $swapped [expr {100.0 * ([llength $slvt] - $swapped) / $cell_count}]]
 
-# Repair hold with a margin
+# Repair func hold with the route's margin
 # Route-3's first ECO put in 3,014 BUFx2 for 1,332 hold endpoints, each of
 # which needed new wires around it. The delay cells (HOLD_CELLS) give more
 # delay for each cell, and are free for hold repair alone: with them a run of
-# this stage on route-3's database put in 748 for 1,320 endpoints.
+# this stage on route-3's database put in 748 for 1,320 endpoints. The route
+# of the changed nets took 5.7 ps off func hold at FF on clean-4's first ECO
+# (+5.0 to -0.7 ps), so the repair works to ECO_HOLD_MARGIN.
 refresh_parasitics
 set_dont_use [get_lib_cells $::env(SLVT_CELLS)]
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose} message]} {
-  puts "eco: hold repair stopped: $message"
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose} message]} {
+  puts "eco: func hold repair stopped: $message"
 }
 unset_dont_use [get_lib_cells $::env(SLVT_CELLS)]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -513,6 +723,23 @@ read_sdc $::env(FUNC_SDC)
 if {[llength [find_timing_paths -from [get_ports scan_en] -path_delay min_max]]} {
   utl::error FLW 148 "eco: paths from scan_en are still timed after the func constraints are read again"
 }
+
+# Repair shift hold
+# The shift constraints are read over the func ones, which they replace but
+# for the case analysis on scan_en, which the shift mode leaves free. Clean-4
+# left shift hold at -11.5 ps after a first ECO without this repair, which a
+# second routed ECO then took to +2.0 ps.
+set_dont_use [get_lib_cells $::env(SLVT_CELLS)]
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+read_sdc $::env(SHIFT_SDC)
+unset_case_analysis [get_ports scan_en]
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose} message]} {
+  puts "eco: shift hold repair stopped: $message"
+}
+read_sdc $::env(FUNC_SDC)
+unset_dont_use [get_lib_cells $::env(SLVT_CELLS)]
+set_dont_use $::env(DONT_USE_CELLS)
+report_slack "after hold repair, estimated"
 
 # Legalize the new and resized cells alone
 # A cell swapped to another threshold keeps its footprint and is locked too.

@@ -47,7 +47,7 @@ if {$full} {
 puts "eco route: attempt $attempt reads [file tail $input], [expr {$full ? "routes every net, $unwired unwired" : "routes incrementally"}]"
 
 # The router follows the guides that the ECO's session kept and made
-# (flow/eco.tcl, flow/eco2.tcl); no global route runs here.
+# (flow/eco.tcl); no global route runs here.
 set unguided 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&

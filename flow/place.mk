@@ -19,20 +19,22 @@ global-place: $(FLOW_BUILD)/3_2_scan_stitch.odb
 place: $(FLOW_BUILD)/3_place.odb
 
 # Each stage reads the checkpoint before it
-$(FLOW_BUILD)/2_1_floorplan.odb: flow/floorplan.tcl $(SYNTH_NETLIST) $(MACRO_LIB)
-$(FLOW_BUILD)/2_2_macros.odb: flow/macros.tcl $(FLOW_BUILD)/2_1_floorplan.odb
-$(FLOW_BUILD)/2_3_pins.odb: flow/pins.tcl $(FLOW_BUILD)/2_2_macros.odb
-$(FLOW_BUILD)/2_4_pdn.odb: flow/pdn.tcl $(FLOW_BUILD)/2_3_pins.odb
-$(FLOW_BUILD)/2_floorplan.odb: flow/scan_swap.tcl $(FLOW_BUILD)/2_4_pdn.odb
-$(FLOW_BUILD)/3_1_global_place.odb: flow/global_place.tcl $(FLOW_BUILD)/2_floorplan.odb $(FUNC_SDC)
-$(FLOW_BUILD)/3_2_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_BUILD)/3_1_global_place.odb
-$(FLOW_BUILD)/3_place.odb: flow/detail_place.tcl $(FLOW_BUILD)/3_2_scan_stitch.odb
+# $(call flow_stage,stage,script,checkpoints)
+flow_stage = $(call stage_inputs,$(FLOW_BUILD)/$(1).inputs,$(FLOW_BUILD)/$(1).odb,$(2),$(3),openroad -version)
+$(call flow_stage,2_1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST) $(MACRO_LIB))
+$(call flow_stage,2_2_macros,flow/macros.tcl,$(FLOW_BUILD)/2_1_floorplan.odb)
+$(call flow_stage,2_3_pins,flow/pins.tcl,$(FLOW_BUILD)/2_2_macros.odb)
+$(call flow_stage,2_4_pdn,flow/pdn.tcl,$(FLOW_BUILD)/2_3_pins.odb)
+$(call flow_stage,2_floorplan,flow/scan_swap.tcl,$(FLOW_BUILD)/2_4_pdn.odb)
+$(call flow_stage,3_1_global_place,flow/global_place.tcl,$(FLOW_BUILD)/2_floorplan.odb)
+$(call flow_stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(FLOW_BUILD)/3_1_global_place.odb)
+$(call flow_stage,3_place,flow/detail_place.tcl,$(FLOW_BUILD)/3_2_scan_stitch.odb)
 
-$(FLOW_STAGES:%=$(FLOW_BUILD)/%.odb): flow/config.mk
+$(FLOW_STAGES:%=$(FLOW_BUILD)/%.odb):
 	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
-	@echo "flow: $(notdir $@) by $(filter %.tcl,$^), log in $(FLOW_LOGS)/$(basename $(notdir $@)).log"
+	@echo "flow: $(notdir $@) by $(filter %.tcl,$|), log in $(FLOW_LOGS)/$(basename $(notdir $@)).log"
 	@start=$$(date +%s); \
-	$(OPENROAD_RUN) -log $(FLOW_LOGS)/$(basename $(notdir $@)).log $(filter %.tcl,$^) || exit 1; \
+	$(OPENROAD_RUN) -log $(FLOW_LOGS)/$(basename $(notdir $@)).log $(filter %.tcl,$|) || exit 1; \
 	echo "flow: $(notdir $@) took $$(( $$(date +%s) - start )) s"
 
 # Floorplan and scan targets on the placed design

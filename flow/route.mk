@@ -4,18 +4,17 @@ export ROUTE_BUILD ROUTE_THREADS FAST_LIBS SLVT_MAX_PCT CTS_ROOT_BUFFER CTS_BUFF
 	CTS_NDR_LAYERS CLOCK_RELOCATE_DISTANCE CLOCK_CORNER CLOCK_GROUP_TOLERANCE CLOCK_BALANCE_ROUNDS MACRO_CLOCK_PIN \
 	MACRO_CLOCK_BUFFER MACRO_CLOCK_GROUP MACRO_CLOCK_LEAD MACRO_CLOCK_TOLERANCE MACRO_CLOCK_TRIES \
 	MACRO_CLOCK_STEP_GUESS ECO_SKEW_STEP ECO_SKEW_PORT_LIMIT ECO_TRIM_EARLY ECO_SLEW_ROUNDS ECO_CLOCK_SLEW ECO_CLOCK_ROUNDS ECO_CLOCK_REACH ECO_CLOCK_BUFFER ECO_SCAN_ENABLE_MARGIN ECO_SCAN_ENABLE_LINKS \
-	ECO_SCAN_ENABLE_DRIVER ECO_SCAN_ENABLE_LINK WIRE_RC_SIGNAL_RES WIRE_RC_SIGNAL_CAP ECO2_SETUP_MARGIN ECO2_REPEATER ECO2_EARLY_GATE ECO2_EARLY_LEVELS ECO2_SLEW_MARGIN \
-	ECO3_SETUP_MARGIN ECO3_ROUNDS ECO_ROUTE_CELL_MARGIN ECO_ROUTE_END_ITERATION ECO_ROUTE_ATTEMPTS VIA_RESISTANCES SHIFT_SDC SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_MAX_PASSES SLVT_CELLS HOLD_CELLS \
+	ECO_SCAN_ENABLE_DRIVER ECO_SCAN_ENABLE_LINK WIRE_RC_SIGNAL_RES WIRE_RC_SIGNAL_CAP ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPEATER \
+	ECO_EARLY_GATE ECO_EARLY_LEVELS ECO_SLEW_MARGIN ECO_THRESHOLD_MARGIN ECO_THRESHOLD_ROUNDS ECO_ROUTE_CELL_MARGIN ECO_ROUTE_END_ITERATION ECO_ROUTE_ATTEMPTS VIA_RESISTANCES SHIFT_SDC SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_MAX_PASSES SLVT_CELLS HOLD_CELLS \
 	GROUTE_ADJUSTMENT DROUTE_END_ITERATION FILL_CELLS M8_RESISTANCE M9_RESISTANCE
 
 ROUTE_LOGS = $(ROUTE_BUILD)/logs
 ROUTE_STAGES = 4_cts 5_1_grt 5_2_route 6_final
-ECO_STAGES = 7_eco 8_eco
+ECO_STAGES = 7_eco
 ECO_SCRIPT_7_eco = flow/eco.tcl
-ECO_SCRIPT_8_eco = flow/eco2.tcl
 ROUTE_RUN = openroad -no_splash -exit -threads $(ROUTE_THREADS)
 
-.PHONY: cts groute droute final eco eco2 eco3 gds eco-gds eco2-gds eco3-gds clock-report check-slvt check-slvt-bad clean-route
+.PHONY: cts groute droute final eco threshold gds eco-gds threshold-gds clock-report check-slvt check-slvt-bad clean-route
 
 cts: $(ROUTE_BUILD)/4_cts.odb
 groute: $(ROUTE_BUILD)/5_1_grt.odb
@@ -24,25 +23,28 @@ final: $(ROUTE_BUILD)/6_final.odb
 gds: $(ROUTE_BUILD)/6_final.gds
 eco: $(ROUTE_BUILD)/7_eco.odb
 eco-gds: $(ROUTE_BUILD)/7_eco.gds
-eco2: $(ROUTE_BUILD)/8_eco.odb
-eco2-gds: $(ROUTE_BUILD)/8_eco.gds
-eco3: $(ROUTE_BUILD)/9_eco.odb
-eco3-gds: $(ROUTE_BUILD)/9_eco.gds
+threshold: $(ROUTE_BUILD)/8_eco.odb
+threshold-gds: $(ROUTE_BUILD)/8_eco.gds
 
 # Each stage reads the checkpoint before it
-$(ROUTE_BUILD)/4_cts.odb: flow/cts.tcl $(ROUTE_BUILD)/3_place.odb $(FUNC_SDC) $(MACRO_LIB)
-$(ROUTE_BUILD)/5_1_grt.odb: flow/global_route.tcl $(ROUTE_BUILD)/4_cts.odb
-$(ROUTE_BUILD)/5_2_route.odb: flow/detail_route.tcl $(ROUTE_BUILD)/5_1_grt.odb
-$(ROUTE_BUILD)/6_final.odb: flow/finish.tcl $(ROUTE_BUILD)/5_2_route.odb
-$(ROUTE_BUILD)/7_eco.odb: flow/eco.tcl flow/clock_slew.tcl $(ROUTE_BUILD)/6_final.odb $(ROUTE_BUILD)/6_final.spef
-$(ROUTE_BUILD)/8_eco.odb: flow/eco2.tcl flow/clock_slew.tcl $(ROUTE_BUILD)/7_eco.odb $(ROUTE_BUILD)/7_eco.spef
+# $(call route_stage,stage,scripts,checkpoints,settings)
+# An ECO stage runs its own script, then flow/eco_finish.tcl, with ECO_STAGE
+# and the routing attempt's settings on the command line.
+route_stage = $(call stage_inputs,$(ROUTE_BUILD)/$(1).inputs,$(ROUTE_BUILD)/$(1).odb,$(2),$(3),openroad -version,$(4))
+ECO_ROUTE_SETTINGS = ECO_ROUTE_INCREMENTAL ECO_ATTEMPT=per-attempt ECO_INPUT=per-attempt ECO_ROUTE_FULL=per-attempt
+eco_stage = $(call route_stage,$(1),$(ECO_SCRIPT_$(1)) flow/eco_finish.tcl,$(2),ECO_STAGE=$(1) $(ECO_ROUTE_SETTINGS))
+$(call route_stage,4_cts,flow/cts.tcl,$(ROUTE_BUILD)/3_place.odb $(MACRO_LIB))
+$(call route_stage,5_1_grt,flow/global_route.tcl,$(ROUTE_BUILD)/4_cts.odb)
+$(call route_stage,5_2_route,flow/detail_route.tcl,$(ROUTE_BUILD)/5_1_grt.odb)
+$(call route_stage,6_final,flow/finish.tcl,$(ROUTE_BUILD)/5_2_route.odb)
+$(call eco_stage,7_eco,$(ROUTE_BUILD)/6_final.odb $(ROUTE_BUILD)/6_final.spef)
 
 # OpenROAD reads a script a command at a time, so each stage runs a copy of
 # its script, which an edit during the run cannot reach.
-$(ROUTE_STAGES:%=$(ROUTE_BUILD)/%.odb): flow/config.mk
+$(ROUTE_STAGES:%=$(ROUTE_BUILD)/%.odb):
 	@mkdir -p $(ROUTE_LOGS) $(ROUTE_BUILD)/reports
-	@echo "route: $(notdir $@) by $(filter %.tcl,$^), log in $(ROUTE_LOGS)/$(basename $(notdir $@)).log"
-	@cp $(filter %.tcl,$^) $(ROUTE_LOGS)/$(basename $(notdir $@)).tcl
+	@echo "route: $(notdir $@) by $(filter %.tcl,$|), log in $(ROUTE_LOGS)/$(basename $(notdir $@)).log"
+	@cp $(filter %.tcl,$|) $(ROUTE_LOGS)/$(basename $(notdir $@)).tcl
 	@start=$$(date +%s); \
 	$(ROUTE_RUN) $(ROUTE_LOGS)/$(basename $(notdir $@)).tcl > $(ROUTE_LOGS)/$(basename $(notdir $@)).log 2>&1 || \
 	  { tail -5 $(ROUTE_LOGS)/$(basename $(notdir $@)).log; exit 1; }; \
@@ -68,7 +70,7 @@ ECO_ROUTE_INCREMENTAL = 0
 # the next one and exits with status 3. An attempt that the router stops
 # with DRT-1231 (a pin without an access point) is run again from the same
 # database with every net routed from scratch, once.
-$(ECO_STAGES:%=$(ROUTE_BUILD)/%.odb): flow/config.mk flow/eco_route.tcl flow/eco_finish.tcl
+$(ECO_STAGES:%=$(ROUTE_BUILD)/%.odb):
 	@mkdir -p $(ROUTE_LOGS) $(ROUTE_BUILD)/reports
 	@stage=$(basename $(notdir $@)); \
 	echo "route: $$stage.odb by $(ECO_SCRIPT_$(basename $(notdir $@))) and flow/eco_finish.tcl, logs in $(ROUTE_LOGS)"; \
@@ -102,28 +104,25 @@ $(ECO_STAGES:%=$(ROUTE_BUILD)/%.odb): flow/config.mk flow/eco_route.tcl flow/eco
 	echo "route: $$stage.odb took $$(( $$(date +%s) - start )) s"; \
 	grep -h "^eco: " $(ROUTE_LOGS)/$${stage}_route_$$attempt.log
 
-# Threshold ECO on the routed database (flow/eco3.tcl): each cell on a path
-# with less than ECO3_SETUP_MARGIN ps of setup at the slow corner takes its
-# SLVT twin, whose layout differs only in the threshold layers, for up to
-# ECO3_ROUNDS rounds; no wire changes. Its settings live here and not in
-# flow/config.mk, on which every stage before it depends.
-ECO3_SETUP_MARGIN = 5
-ECO3_ROUNDS = 6
-$(ROUTE_BUILD)/9_eco.odb: flow/eco3.tcl $(ROUTE_BUILD)/8_eco.odb $(ROUTE_BUILD)/8_eco.spef
+# Threshold ECO on the routed database (flow/eco_threshold.tcl): each cell on
+# a path with less than ECO_THRESHOLD_MARGIN ps of setup at the slow corner
+# takes its SLVT twin, whose layout differs only in the threshold layers, for
+# up to ECO_THRESHOLD_ROUNDS rounds; no wire changes.
+$(call route_stage,8_eco,flow/eco_threshold.tcl,$(ROUTE_BUILD)/7_eco.odb $(ROUTE_BUILD)/7_eco.spef)
+$(ROUTE_BUILD)/8_eco.odb:
 	@mkdir -p $(ROUTE_LOGS) $(ROUTE_BUILD)/reports
-	@echo "route: 9_eco.odb by flow/eco3.tcl, log in $(ROUTE_LOGS)/9_eco.log"
-	@cp flow/eco3.tcl $(ROUTE_LOGS)/9_eco.tcl
+	@echo "route: 8_eco.odb by flow/eco_threshold.tcl, log in $(ROUTE_LOGS)/8_eco.log"
+	@cp flow/eco_threshold.tcl $(ROUTE_LOGS)/8_eco.tcl
 	@start=$$(date +%s); \
-	$(ROUTE_RUN) $(ROUTE_LOGS)/9_eco.tcl > $(ROUTE_LOGS)/9_eco.log 2>&1 || \
-	  { tail -5 $(ROUTE_LOGS)/9_eco.log; exit 1; }; \
-	echo "route: 9_eco.odb took $$(( $$(date +%s) - start )) s"; \
-	grep -h "^eco[0-9]*: \(round\|before\|after\|9_eco\|[0-9]* cells\)" $(ROUTE_LOGS)/9_eco.log || true
+	$(ROUTE_RUN) $(ROUTE_LOGS)/8_eco.tcl > $(ROUTE_LOGS)/8_eco.log 2>&1 || \
+	  { tail -5 $(ROUTE_LOGS)/8_eco.log; exit 1; }; \
+	echo "route: 8_eco.odb took $$(( $$(date +%s) - start )) s"; \
+	grep -h "^\(threshold\|eco\): \(round\|before\|after\|8_eco\|[0-9]* cells\)" $(ROUTE_LOGS)/8_eco.log || true
 
 # The final and ECO stages write their DEF, netlist and parasitics with the database
 $(ROUTE_BUILD)/6_final.def $(ROUTE_BUILD)/6_final.v $(ROUTE_BUILD)/6_final.spef: $(ROUTE_BUILD)/6_final.odb ;
 $(ROUTE_BUILD)/7_eco.def $(ROUTE_BUILD)/7_eco.v $(ROUTE_BUILD)/7_eco.spef: $(ROUTE_BUILD)/7_eco.odb ;
 $(ROUTE_BUILD)/8_eco.def $(ROUTE_BUILD)/8_eco.v $(ROUTE_BUILD)/8_eco.spef: $(ROUTE_BUILD)/8_eco.odb ;
-$(ROUTE_BUILD)/9_eco.def $(ROUTE_BUILD)/9_eco.v $(ROUTE_BUILD)/9_eco.spef: $(ROUTE_BUILD)/9_eco.odb ;
 
 # Stream the GDS from the DEF
 # The layer map is the platform's .lyt. Its LEF paths are written relative to
@@ -132,13 +131,21 @@ $(ROUTE_BUILD)/9_eco.def $(ROUTE_BUILD)/9_eco.v $(ROUTE_BUILD)/9_eco.spef: $(ROU
 # the kit has no GDS of fakeram_256x64, and the one warning that the stream may
 # give is that its LEF cell is left empty.
 GDS_EXPECTED_WARNING = [WARNING] LEF Cell '$(MACRO_NAME)' ignored. Matches GDS_ALLOW_EMPTY.
-$(ROUTE_BUILD)/klayout.lyt: $(KLAYOUT_TECH) flow/config.mk
+$(call stage_inputs,$(ROUTE_BUILD)/klayout.inputs,$(ROUTE_BUILD)/klayout.lyt,$(FLOW_HOME)/util/generate_klayout_tech.py \
+	$(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEF),,$(PYTHON_EXE) --version,ROUTE_BUILD)
+$(ROUTE_BUILD)/klayout.lyt:
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $@ \
 	  --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEF) --reference-dir $(ROUTE_BUILD)
 
-$(ROUTE_BUILD)/%.gds: $(ROUTE_BUILD)/%.def $(ROUTE_BUILD)/klayout.lyt $(CELL_GDS)
+# The record of a stream is kept like the stages' records, which make would
+# otherwise delete as an intermediate file of the pattern.
+$(call stage_inputs,$(ROUTE_BUILD)/%_gds.inputs,,$(FLOW_HOME)/util/def2stream.py $(CELL_GDS), \
+	$(ROUTE_BUILD)/%.def $(ROUTE_BUILD)/klayout.lyt,klayout -v,DESIGN GDS_ALLOW_EMPTY=$(MACRO_NAME))
+.PRECIOUS: $(ROUTE_BUILD)/%_gds.inputs
+
+$(ROUTE_BUILD)/%.gds: $(ROUTE_BUILD)/%_gds.inputs
 	@echo "route: streaming $(notdir $@), log in $(ROUTE_LOGS)/$*_gds.log"
-	GDS_ALLOW_EMPTY='$(MACRO_NAME)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
+	GDS_ALLOW_EMPTY='$(MACRO_NAME)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(ROUTE_BUILD)/$*.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ROUTE_BUILD)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ROUTE_LOGS)/$*_gds.log 2>&1 || \
 	  { tail -5 $(ROUTE_LOGS)/$*_gds.log; exit 1; }
@@ -167,4 +174,4 @@ check-slvt-bad:
 	@echo "check-slvt-bad: $$(grep -m1 '^slvt_share: FAIL' $(ROUTE_LOGS)/check_slvt_bad.log)"
 
 clean-route:
-	rm -f $(ROUTE_STAGES:%=$(ROUTE_BUILD)/%.odb) $(ROUTE_BUILD)/6_final.* $(ROUTE_BUILD)/7_eco.* $(ROUTE_BUILD)/8_eco.* $(ROUTE_BUILD)/9_eco.*
+	rm -f $(ROUTE_STAGES:%=$(ROUTE_BUILD)/%.odb) $(ROUTE_BUILD)/6_final.* $(ROUTE_BUILD)/7_eco.* $(ROUTE_BUILD)/8_eco.*

@@ -1,9 +1,11 @@
 # Sign-off
 
-FINAL_STAGE = 9_eco
+FINAL_STAGE = 8_eco
 FINAL_ODB = $(ROUTE_BUILD)/$(FINAL_STAGE).odb
 FINAL_NETLIST = $(ROUTE_BUILD)/$(FINAL_STAGE).v
 SIGNOFF_THREADS = 8
+# The project's checks run beside the sign-off run on the cores it leaves
+SIGNOFF_SIDE_THREADS = 6
 SIGNOFF_OUT = build/signoff/$(DESIGN)
 SIGNOFF_SUMMARY = build/signoff_summary.txt
 
@@ -27,7 +29,7 @@ signoff-run:
 SIGNOFF_SCRIPTS = \
 	"check-withdrawn-layout WITHDRAWN_LAYOUT='$(FLOW_BUILD)/3_place.odb $(ROUTE_BUILD)/5_2_route.odb $(FINAL_ODB) $(FINAL_NETLIST) $(ROUTE_BUILD)/$(FINAL_STAGE).gds'" \
 	"check-slvt SLVT_NETLIST=$(FINAL_NETLIST)" \
-	"clock-report CLOCK_REPORT_ODB=$(FINAL_ODB)" \
+	"clock-report CLOCK_REPORT_ODB=$(FINAL_ODB) ROUTE_THREADS=$(SIGNOFF_SIDE_THREADS)" \
 	check-power-sources \
 	"scan-sim SCAN_NETLIST=$(FINAL_NETLIST)" \
 	scan-sim-bad \

@@ -40,15 +40,21 @@ module pc_control (
   // words if last, else two, and gives back the ones it does not write once
   // its word count is known.
   logic [4:0] committed;
+  logic [4:0] kept;
+  logic [4:0] kept_less_one;
 
+  assign kept          = committed
+                       + (accept ? (setup_last ? 5'd3 : 5'd2) : 5'd0)
+                       - (stage[6] ? {3'd0, released} : 5'd0);
+  assign kept_less_one = kept - 5'd1;
+
+  // Select on word_taken after the sum, because it follows wr_ready, which
+  // arrives 470 ps into the cycle.
   always_ff @(posedge clk) begin
     if (!rst_n)
       committed <= '0;
     else
-      committed <= committed
-                 + (accept ? (setup_last ? 5'd3 : 5'd2) : 5'd0)
-                 - (stage[6] ? {3'd0, released} : 5'd0)
-                 - {4'd0, word_taken};
+      committed <= word_taken ? kept_less_one : kept;
   end
 
   // Raise setup_ready ahead of an accept edge when the next item's words fit

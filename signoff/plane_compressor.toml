@@ -2,10 +2,10 @@
 include = "signoff/plane_compressor.limits.toml"
 design = "design.json"
 
-# The final views are the threshold ECO's (9_eco); -D final=8_eco or 7_eco
-# judges those before it
+# The final views are the threshold ECO's (8_eco); -D final=7_eco or
+# 6_final judges those before it
 [vars]
-final = "9_eco"
+final = "8_eco"
 
 [files]
 synth = "build/synth/plane_compressor.v"

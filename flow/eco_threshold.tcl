@@ -5,14 +5,14 @@
 # ECO with a route costs about 1.6 hours. A cell and its SLVT twin differ
 # only in the threshold implants: the same size, pins and metal, so a
 # swap needs no new wire. Each cell on a path with less than
-# ECO3_SETUP_MARGIN ps of setup at the slow corner, on the second ECO's
-# extraction, takes its SLVT twin, for up to ECO3_ROUNDS rounds; scan flops
+# ECO_THRESHOLD_MARGIN ps of setup at the slow corner, on the routed ECO's
+# extraction, takes its SLVT twin, for up to ECO_THRESHOLD_ROUNDS rounds; scan flops
 # too. Clock gates, delay cells (there for hold), tree cells (marked
 # do-not-touch) and physical cells keep theirs. A swap whose twin differs in
 # any pin or obstruction shape other than its threshold implant, or swaps
 # that take hold in either mode below zero (or below its value before them,
 # where that was negative), stop the stage.
-# On clean-4's 8_eco a session of this script swapped 48 cells in one round
+# On clean-4's second ECO a session of this script swapped 48 cells in one round
 # and took setup at SS from -12.1 to -5.2 ps on that extraction, hold
 # unchanged (+2.0 ps at FF). Every cell left on the worst path, wr_ready into
 # control.committed[4], is SLVT already; without the flops it stopped at
@@ -29,7 +29,7 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_liberty -corner fast $::env(MACRO_LIB)
-read_db $::env(ROUTE_BUILD)/8_eco.odb
+read_db $::env(ROUTE_BUILD)/7_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
@@ -39,21 +39,26 @@ set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GROUTE_ADJUSTME
 set block [ord::get_db_block]
 set build $::env(ROUTE_BUILD)
 set reports $build/reports
-set stage 9_eco
+set stage 8_eco
 # A master swap reports its nets to the global router, which must hold the
 # routed guides for it (a session without this stopped with a crash in the
 # router's callback at the first swap).
 if {![grt::have_routes]} {
-  utl::error FLW 185 "eco3: the routed database holds no global routes"
+  utl::error FLW 185 "threshold: the routed database holds no global routes"
 }
 global_route -start_incremental
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/8_eco.spef
+  read_spef -corner $corner $build/7_eco.spef
 }
+# Read the constraints again on the extraction, since the port budgets'
+# reference register is picked from the clock arrivals at the time they are
+# read: picked before the SPEF, with the tree's wires missing, it made the
+# paths from the clk inputs 16.2 ps kinder than sign-off on clean-5's 9_eco.
+read_sdc $::env(FUNC_SDC)
 
 proc report_slack {tag} {
   foreach corner {slow fast} {
-    puts [format "eco3: %s %s, func setup %.1f ps, tns %.1f ps, hold %.1f ps, tns %.1f ps" $tag $corner \
+    puts [format "threshold: %s %s, func setup %.1f ps, tns %.1f ps, hold %.1f ps, tns %.1f ps" $tag $corner \
       [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
       [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
   }
@@ -68,7 +73,7 @@ proc shift_hold {} {
 report_slack "before"
 set func_hold_before [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
 set shift_hold_before [shift_hold]
-puts [format "eco3: before, shift hold %.1f ps" $shift_hold_before]
+puts [format "threshold: before, shift hold %.1f ps" $shift_hold_before]
 
 # The SLVT twin of a master, or nothing
 proc slvt_twin {master} {
@@ -104,10 +109,10 @@ proc shapes {master} {
 }
 
 set swapped {}
-for {set round 1} {$round <= $::env(ECO3_ROUNDS)} {incr round} {
+for {set round 1} {$round <= $::env(ECO_THRESHOLD_ROUNDS)} {incr round} {
   set count 0
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
-                  -endpoint_path_count 4 -slack_max $::env(ECO3_SETUP_MARGIN)] {
+                  -endpoint_path_count 4 -slack_max $::env(ECO_THRESHOLD_MARGIN)] {
     foreach point [get_property $path points] {
       set iterm [sta::sta_to_db_pin [get_property $point pin]]
       if {$iterm eq "NULL" || $iterm eq ""} {
@@ -123,10 +128,10 @@ for {set round 1} {$round <= $::env(ECO3_ROUNDS)} {incr round} {
         continue
       }
       if {[shapes $master] ne [shapes $twin]} {
-        utl::error FLW 186 "eco3: [$twin getName] differs from [$master getName] in its pins or obstructions"
+        utl::error FLW 186 "threshold: [$twin getName] differs from [$master getName] in its pins or obstructions"
       }
       if {![$inst swapMaster $twin]} {
-        utl::error FLW 187 "eco3: [$inst getName] could not take [$twin getName]"
+        utl::error FLW 187 "threshold: [$inst getName] could not take [$twin getName]"
       }
       lappend swapped "[$inst getName] [$master getName] [$twin getName]"
       incr count
@@ -138,16 +143,16 @@ for {set round 1} {$round <= $::env(ECO3_ROUNDS)} {incr round} {
   }
 }
 foreach line $swapped {
-  puts "eco3: $line"
+  puts "threshold: $line"
 }
-puts "eco3: [llength $swapped] cells swapped to their SLVT twins"
+puts "threshold: [llength $swapped] cells swapped to their SLVT twins"
 
 # Hold may not fall below zero, or below a negative value before the swaps
 set func_hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
 set shift_hold_after [shift_hold]
-puts [format "eco3: after, func hold %.1f ps, shift hold %.1f ps" $func_hold $shift_hold_after]
+puts [format "threshold: after, func hold %.1f ps, shift hold %.1f ps" $func_hold $shift_hold_after]
 if {$func_hold < min(0.0, $func_hold_before) || $shift_hold_after < min(0.0, $shift_hold_before)} {
-  utl::error FLW 188 "eco3: the swaps took hold below its value before them"
+  utl::error FLW 188 "threshold: the swaps took hold below its value before them"
 }
 
 # Write the views; no wire, fill or supply connection has changed
@@ -173,6 +178,7 @@ write_spef $build/$stage.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/$stage.spef
 }
+read_sdc $::env(FUNC_SDC)
 report_design_area
 foreach corner {slow fast} {
   puts [format "eco: %s %s, func setup %.1f ps, tns %.1f ps, hold %.1f ps, tns %.1f ps" $stage $corner \
