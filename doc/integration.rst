@@ -464,6 +464,18 @@ scripts/power_sources.py writes them from the grid into the ``[power]`` table
 of signoff/plane_compressor.toml (``make power-sources``), and
 ``make check-power-sources`` compares the two.
 
+The feed points stop at x = 171 um on the 234.9 um die. East of the macro
+rows the straps of each rail are 21.6 um apart, more than a pad's 16 um, so
+a bump there feeds the grid only where it happens to lie over a strap of its
+rail. The VSS bumps at x = 200 um fall between the VSS straps at 190.08 and
+211.68 um, and the VDD bumps at x = 225 um lie 10.7 um east of the last VDD
+strap (214.28 um), so neither column reaches the grid, and the analysis
+leaves them out. If your bump pitch is 50 um as assumed here, centre the
+east bumps of each rail on a strap of that rail (VDD at x = 171.08, 192.68
+and 214.28 um, VSS at 168.48, 190.08 and 211.68 um), or join the pads to the
+straps in your own layer above M9, and run the IR analysis again with those
+sites. A bump column that reaches no strap adds nothing to the block's feed.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 22 22 42

@@ -430,3 +430,13 @@ page named in the last column.
      - routing, drc, lvs pass
      - 10,188 (sign-off)
      - Routing, clean-5
+   * - synth-credit-1
+     - a0c1e02
+     - synthesis: ``committed`` selects on ``word_taken`` after the sum; ``wr_ready`` to ``committed`` +5.4 to +151.1 ps
+     - -22.6
+     - -22.6
+     - +23.8
+     - n/a
+     - n/a
+     - 8,454
+     - wr_ready into the credit counter

@@ -241,19 +241,33 @@ the scan shift and reset simulations on the final netlist, the write latency
 into the macros, and the bad cases of each check. The summary is in
 `build/signoff_summary.txt`.
 
-The threshold ECO (9_eco, flow/eco3.tcl) swaps the cells of the paths that
-the second ECO leaves within 5 ps of setup at SS to their SLVT twins, which
-differ only in the threshold implant, and writes new views and a new
-extraction with no wire changed; it stops if a twin's pins or metal differ
-or if hold falls below zero. The two routed ECO stages (7_eco and 8_eco) edit the routed database inside an
-incremental global route, which guides the nets that they change and keeps
-the other nets' guides, then route every net again on those guides, each
-routing attempt in a session of its own (flow/eco_finish.tcl). The router's
-incremental mode stays as a setting (`ECO_ROUTE_INCREMENTAL` in
-flow/route.mk), with a whole route after an attempt that stops with
-DRT-1231. The stages up to 6_final take about two and a half hours at eight
-routing threads, most of it in detailed routing, and repeat exactly at the
-pinned thread counts; each ECO's route takes about 1.6 hours.
+The routed ECO (7_eco, flow/eco.tcl) edits the routed database inside an
+incremental global route, which guides the nets that it changes and keeps
+the other nets' guides, then routes every net again on those guides, each
+routing attempt in a session of its own (flow/eco_finish.tcl). It repairs
+slew, setup and hold in both modes on the final extraction with the margins
+that the route takes away (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN in
+flow/config.mk), so that one routed ECO serves where the runs up to clean-5
+needed two. The router's incremental mode stays as a setting
+(`ECO_ROUTE_INCREMENTAL` in flow/route.mk), with a whole route after an
+attempt that stops with DRT-1231. The threshold ECO (8_eco,
+flow/eco_threshold.tcl) then swaps the cells of the paths that the routed ECO
+leaves within 8 ps of setup at SS to their SLVT twins, which differ only in
+the threshold implant, and writes new views and a new extraction with no
+wire changed; it stops if a twin's pins or metal differ or if hold falls
+below zero.
+
+Each stage runs on 14 threads, since `make signoff` runs them one at a time,
+and repeats its result at that count. Each stage also writes beside its
+output a record of what it was built from (`<stage>.inputs`: the hashes of
+its scripts, the files they source and name, and the checkpoints it starts
+from, the settings its scripts read and the tool's version), written by
+scripts/stage_inputs.py only when its content changes. A stage depends on
+its record alone, so make redoes a stage when one of its inputs changes in
+content, and never for a newer file time: a kept build folder on a fresh
+clone of the same commit redoes no stage, and a change to one stage's
+setting redoes that stage and those after it. `make -n` cannot tell which
+records would change and lists every stage after a record.
 
 Run clean-1 is a `make final` on a clean clone of commit 307fe3c (synthesis
 to 6_final, 03:30 to 06:10, with the same figures as route-3's 6_final), then
