@@ -67,9 +67,13 @@ ECO_ROUTE_INCREMENTAL = 0
 # Each ECO edits the database in its own script, then routes and finishes in
 # flow/eco_finish.tcl, one session for each routing attempt. An attempt that
 # leaves markers unwires the nets that they name, writes the database for
-# the next one and exits with status 3. An attempt that the router stops
-# with DRT-1231 (a pin without an access point) is run again from the same
-# database with every net routed from scratch, once.
+# the next one and exits with status 3, and the next attempt routes those
+# nets in the router's incremental mode. A whole route of the same placement
+# repeats itself exactly at a fixed thread count: on clean-6 a second whole
+# route gave the first one's marker counts pass for pass, on its way to the
+# same single marker. An incremental attempt that the router stops with
+# DRT-1231 (a pin without an access point) is followed by a whole route from
+# the ECO's placement, unless a whole route has run already.
 $(ECO_STAGES:%=$(ROUTE_BUILD)/%.odb):
 	@mkdir -p $(ROUTE_LOGS) $(ROUTE_BUILD)/reports
 	@stage=$(basename $(notdir $@)); \
@@ -81,20 +85,22 @@ $(ECO_STAGES:%=$(ROUTE_BUILD)/%.odb):
 	$(ROUTE_RUN) $(ROUTE_LOGS)/$$stage.tcl > $(ROUTE_LOGS)/$$stage.log 2>&1 || \
 	  { tail -5 $(ROUTE_LOGS)/$$stage.log; exit 1; }; \
 	grep -h "^eco[0-9]*: .*\(setup\|changed\|hold\)" $(ROUTE_LOGS)/$$stage.log || true; \
-	attempt=1; input=placed; full=$(if $(filter 1,$(ECO_ROUTE_INCREMENTAL)),0,1); retries=0; \
+	attempt=1; input=placed; full=$(if $(filter 1,$(ECO_ROUTE_INCREMENTAL)),0,1); retries=0; whole=0; \
 	while :; do \
 	  log=$(ROUTE_LOGS)/$${stage}_route_$$attempt.log; status=0; \
 	  ECO_STAGE=$$stage ECO_ATTEMPT=$$attempt ECO_INPUT=$$input ECO_ROUTE_FULL=$$full $(ROUTE_RUN) $(ROUTE_LOGS)/$${stage}_finish.tcl \
 	    > $$log 2>&1 || status=$$?; \
 	  grep -h "^eco route:" $$log || true; \
+	  if [ $$full -eq 1 ]; then whole=1; fi; \
 	  if [ $$status -eq 0 ]; then break; fi; \
 	  if [ $$status -eq 3 ]; then \
 	    retries=$$((retries + 1)); \
 	    if [ $$retries -ge $(ECO_ROUTE_ATTEMPTS) ]; then \
 	      echo "eco route: markers left after $$retries routing attempts"; exit 1; fi; \
-	    input=retry; \
-	  elif [ $$full -eq 0 ] && grep -q "^\[ERROR DRT-1231\] Pin .* does not have access point" $$log; then \
-	    full=1; \
+	    input=retry; full=0; \
+	  elif [ $$full -eq 0 ] && [ $$whole -eq 0 ] && \
+	      grep -q "^\[ERROR DRT-1231\] Pin .* does not have access point" $$log; then \
+	    input=placed; full=1; \
 	    echo "eco route: attempt $$attempt stopped at a pin without access point, the next routes every net"; \
 	  else \
 	    tail -5 $$log; exit 1; \
