@@ -229,6 +229,9 @@ ECO_EARLY_LEVELS = 4
 # ECO_THRESHOLD_ROUNDS rounds (flow/eco_threshold.tcl).
 ECO_THRESHOLD_MARGIN = 8
 ECO_THRESHOLD_ROUNDS = 6
+# A delay cell on such a path takes its twin only if the paths through it
+# keep ECO_THRESHOLD_HOLD_MARGIN ps of hold.
+ECO_THRESHOLD_HOLD_MARGIN = 3
 
 # ECO routing
 # The router works in its incremental mode on the routed database: it routes

@@ -7,8 +7,10 @@
 # swap needs no new wire. Each cell on a path with less than
 # ECO_THRESHOLD_MARGIN ps of setup at the slow corner, on the routed ECO's
 # extraction, takes its SLVT twin, for up to ECO_THRESHOLD_ROUNDS rounds; scan flops
-# too. Clock gates, delay cells (there for hold), tree cells (marked
-# do-not-touch) and physical cells keep theirs. A swap whose twin differs in
+# too. Clock gates, tree cells (marked do-not-touch) and physical cells keep
+# theirs, and a delay cell, which is there for hold, keeps its twin only
+# while the paths through it keep ECO_THRESHOLD_HOLD_MARGIN ps of hold at
+# either corner in func mode. A swap whose twin differs in
 # any pin or obstruction shape other than its threshold implant, or swaps
 # that take hold in either mode below zero (or below its value before them,
 # where that was negative), stop the stage.
@@ -80,7 +82,7 @@ proc slvt_twin {master} {
   if {![regexp {^(.+)_ASAP7_75t_(L|R)$} [$master getName] -> stem vt]} {
     return ""
   }
-  if {[regexp {^(HB|DFF|ICG|TAP|FILL|DECAP|TIE)} $stem]} {
+  if {[regexp {^(DFF|ICG|TAP|FILL|DECAP|TIE)} $stem]} {
     return ""
   }
   set twin [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
@@ -110,32 +112,53 @@ proc shapes {master} {
 
 set swapped {}
 for {set round 1} {$round <= $::env(ECO_THRESHOLD_ROUNDS)} {incr round} {
-  set count 0
+  # Gather the cells first, since a timing update frees the paths
+  set candidates {}
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
                   -endpoint_path_count 4 -slack_max $::env(ECO_THRESHOLD_MARGIN)] {
     foreach point [get_property $path points] {
-      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      set pin [get_property $point pin]
+      set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || $iterm eq ""} {
         continue
       }
       set inst [$iterm getInst]
-      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $candidates [$inst getName]]} {
         continue
       }
-      set master [$inst getMaster]
-      set twin [slvt_twin $master]
-      if {$twin eq ""} {
-        continue
-      }
-      if {[shapes $master] ne [shapes $twin]} {
-        utl::error FLW 186 "threshold: [$twin getName] differs from [$master getName] in its pins or obstructions"
-      }
-      if {![$inst swapMaster $twin]} {
-        utl::error FLW 187 "threshold: [$inst getName] could not take [$twin getName]"
-      }
-      lappend swapped "[$inst getName] [$master getName] [$twin getName]"
-      incr count
+      dict set candidates [$inst getName] [list $inst $pin]
     }
+  }
+
+  set count 0
+  dict for {name candidate} $candidates {
+    lassign $candidate inst pin
+    set master [$inst getMaster]
+    set twin [slvt_twin $master]
+    if {$twin eq ""} {
+      continue
+    }
+    if {[shapes $master] ne [shapes $twin]} {
+      utl::error FLW 186 "threshold: [$twin getName] differs from [$master getName] in its pins or obstructions"
+    }
+    if {![$inst swapMaster $twin]} {
+      utl::error FLW 187 "threshold: $name could not take [$twin getName]"
+    }
+
+    # Keep a delay cell's swap only while its paths keep their hold margin
+    # A delay cell that hold repair put on a port's net delays the setup
+    # paths that share the net as well (clean-6: 79 ps of HB4xp67 on
+    # hresetn into ahb_readyout, -3.9 ps).
+    if {[string match HB* [$master getName]]} {
+      set hold [get_property $pin slack_min]
+      if {![string is double -strict $hold] || $hold < $::env(ECO_THRESHOLD_HOLD_MARGIN)} {
+        $inst swapMaster $master
+        puts "threshold: $name kept as [$master getName], hold $hold ps as [$twin getName]"
+        continue
+      }
+    }
+    lappend swapped "$name [$master getName] [$twin getName]"
+    incr count
   }
   report_slack "round $round, $count cells to SLVT,"
   if {!$count} {
