@@ -165,6 +165,101 @@ for {set round 1} {$round <= $::env(ECO_THRESHOLD_ROUNDS)} {incr round} {
     break
   }
 }
+# Give the drivers of pins over the slew limit their SLVT twins
+# On clean-6 the routed ECO's route left two clock leaf buffers' inputs, on
+# the net of output_stage.slots[1]'s clock gate, at 322.2 and 320.3 ps at FF
+# against 320 ps, after the ECO's own slew rounds had judged that net on the
+# earlier wires. The twin drives the same pins and metal harder. Tree cells
+# are marked do-not-touch, which a swap of threshold alone may pass.
+proc slew_pins {corner} {
+  global reports
+  report_check_types -max_slew -violators -corner $corner > $reports/8_eco_slew_$corner.rpt
+  set handle [open $reports/8_eco_slew_$corner.rpt]
+  set text [read $handle]
+  close $handle
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      lappend pins [get_pins $name]
+    } elseif {[string match "*VIOLATED*" $line]} {
+      utl::error FLW 189 "threshold: unparsed line in the slew report: $line"
+    }
+  }
+  return $pins
+}
+proc slew_twin {master} {
+  if {![regexp {^(.+)_ASAP7_75t_(L|R)$} [$master getName] -> stem vt]} {
+    return ""
+  }
+  if {[regexp {^(TAP|FILL|DECAP|TIE)} $stem] || [$master isBlock]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
+  return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+# A pin still over the limit after its driver's swap gets the next driver
+# up its chain swapped, for up to three levels. On clean-6's 7_eco the
+# driver's swap took the worse pin from 322.2 to 320.4 ps and the other under
+# the limit, and the swaps up the chain moved neither, since the wire's
+# delay sets that edge.
+proc chain_driver {inst} {
+  # The driver of an instance's first input, or nothing
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set driver [[$iterm getNet] getFirstOutput]
+      return [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+    }
+  }
+  return ""
+}
+set slew_swapped 0
+for {set round 1} {$round <= 3} {incr round} {
+  set changed 0
+  foreach corner {slow fast} {
+    foreach pin [slew_pins $corner] {
+      set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+      if {$driver eq ""} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      for {set level 0} {$level < 3 && $inst ne ""} {incr level} {
+        set master [$inst getMaster]
+        set twin [slew_twin $master]
+        if {$twin ne ""} {
+          break
+        }
+        set inst [chain_driver $inst]
+      }
+      if {$inst eq "" || $twin eq ""} {
+        puts "threshold: [get_full_name $pin] over the slew limit at $corner, no driver within three levels has a twin"
+        continue
+      }
+      if {[shapes $master] ne [shapes $twin]} {
+        utl::error FLW 190 "threshold: [$twin getName] differs from [$master getName] in its pins or obstructions"
+      }
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      if {![$inst swapMaster $twin]} {
+        utl::error FLW 191 "threshold: [$inst getName] could not take [$twin getName]"
+      }
+      $inst setDoNotTouch $kept
+      lappend swapped "[$inst getName] [$master getName] [$twin getName]"
+      incr slew_swapped
+      incr changed
+      puts "threshold: [get_full_name $pin] over the slew limit at $corner, [$inst getName] $level levels up takes [$twin getName]"
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+set slew_left 0
+foreach corner {slow fast} {
+  incr slew_left [llength [slew_pins $corner]]
+}
+puts "threshold: $slew_swapped drivers of pins over the slew limit swapped, $slew_left pins over it left"
+report_slack "after the slew swaps"
+
 foreach line $swapped {
   puts "threshold: $line"
 }
