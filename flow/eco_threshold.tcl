@@ -197,60 +197,36 @@ proc slew_twin {master} {
   set twin [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
   return [expr {$twin eq "NULL" ? "" : $twin}]
 }
-# A pin still over the limit after its driver's swap gets the next driver
-# up its chain swapped, for up to three levels. On clean-6's 7_eco the
-# driver's swap took the worse pin from 322.2 to 320.4 ps and the other under
-# the limit, and the swaps up the chain moved neither, since the wire's
-# delay sets that edge.
-proc chain_driver {inst} {
-  # The driver of an instance's first input, or nothing
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set driver [[$iterm getNet] getFirstOutput]
-      return [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
-    }
-  }
-  return ""
-}
+# Only the net's driver is swapped. On clean-6's 7_eco its swap took the
+# worse pin from 322.2 to 320.4 ps and the other under the limit, and swaps
+# of the two drivers above it (the gate's branch buffer and its clock gate)
+# moved neither pin, since the wire sets that edge.
 set slew_swapped 0
-for {set round 1} {$round <= 3} {incr round} {
-  set changed 0
-  foreach corner {slow fast} {
-    foreach pin [slew_pins $corner] {
-      set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
-      if {$driver eq ""} {
-        continue
-      }
-      set inst [[sta::sta_to_db_pin $driver] getInst]
-      for {set level 0} {$level < 3 && $inst ne ""} {incr level} {
-        set master [$inst getMaster]
-        set twin [slew_twin $master]
-        if {$twin ne ""} {
-          break
-        }
-        set inst [chain_driver $inst]
-      }
-      if {$inst eq "" || $twin eq ""} {
-        puts "threshold: [get_full_name $pin] over the slew limit at $corner, no driver within three levels has a twin"
-        continue
-      }
-      if {[shapes $master] ne [shapes $twin]} {
-        utl::error FLW 190 "threshold: [$twin getName] differs from [$master getName] in its pins or obstructions"
-      }
-      set kept [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      if {![$inst swapMaster $twin]} {
-        utl::error FLW 191 "threshold: [$inst getName] could not take [$twin getName]"
-      }
-      $inst setDoNotTouch $kept
-      lappend swapped "[$inst getName] [$master getName] [$twin getName]"
-      incr slew_swapped
-      incr changed
-      puts "threshold: [get_full_name $pin] over the slew limit at $corner, [$inst getName] $level levels up takes [$twin getName]"
+foreach corner {slow fast} {
+  foreach pin [slew_pins $corner] {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    if {$driver eq ""} {
+      continue
     }
-  }
-  if {!$changed} {
-    break
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    set master [$inst getMaster]
+    set twin [slew_twin $master]
+    if {$twin eq ""} {
+      puts "threshold: [get_full_name $pin] over the slew limit at $corner, driver [$inst getName] ([$master getName]) takes no twin"
+      continue
+    }
+    if {[shapes $master] ne [shapes $twin]} {
+      utl::error FLW 190 "threshold: [$twin getName] differs from [$master getName] in its pins or obstructions"
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {![$inst swapMaster $twin]} {
+      utl::error FLW 191 "threshold: [$inst getName] could not take [$twin getName]"
+    }
+    $inst setDoNotTouch $kept
+    lappend swapped "[$inst getName] [$master getName] [$twin getName]"
+    incr slew_swapped
+    puts "threshold: [get_full_name $pin] over the slew limit at $corner, driver [$inst getName] takes [$twin getName]"
   }
 }
 set slew_left 0

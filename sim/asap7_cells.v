@@ -15,3 +15,13 @@ module ICGx1_ASAP7_75t_L (GCLK, CLK, ENA, SE);
 
   assign GCLK = CLK & enable_latch;
 endmodule
+
+// SLVT clock gate, the same function
+module ICGx1_ASAP7_75t_SL (GCLK, CLK, ENA, SE);
+  output GCLK;
+  input CLK;
+  input ENA;
+  input SE;
+
+  ICGx1_ASAP7_75t_L gate (.GCLK(GCLK), .CLK(CLK), .ENA(ENA), .SE(SE));
+endmodule
