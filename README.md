@@ -10,34 +10,32 @@ parameter buffer. Its per-bin state, tails and word counts sit in thirteen
 256x128 shapes with every latency kept. An AHB-Lite slave on the 400 MHz
 fabric clock holds the region settings, counters and overflow interrupt.
 
-![Clock wires, cells and macros of run clean-5's final layout (9_eco, commit 1e344a9; its wires are clean-4's)](runs/plane_compressor_final_layout.png)
+![Clock wires, cells and macros of run clean-6's final layout (8_eco, commit 8ec6db0)](runs/plane_compressor_final_layout.png)
 
 ## Latest run
 
-Run clean-5 is `make signoff` at commit 1e344a9 in the clone of run
-clean-4, whose build folder held clean-4's stages; make ran the new
-threshold ECO (9_eco), its GDS, the whole sign-off and every project check
-(runs/Routing, sections Clean-4 and Clean-5). Its verdict is `SIGNOFF OPEN`,
-with slack the only open item, on its pending row:
+Run clean-6 is `make signoff` on a clean clone of commit a0c1e02 with an
+empty build folder, at 14 threads a stage, finished in the same folder at
+commits a890e68, f63e8da and 8ec6db0, which changed the ECO route's loop
+and the threshold ECO alone. Each stage's record of its inputs showed which
+stages those commits reach: no stage before the threshold ECO (8_eco) was
+redone after 7_eco, and the ECO route's second attempt was run by hand, as
+the loop of a890e68 runs it (runs/Routing, section Clean-6). Its final
+verdict, at 8ec6db0, is `SIGNOFF OPEN`, with one item open on its pending
+row:
 
-- setup -5.1 ps at func SS on 2 endpoints (6.8 ps in all), from `wr_ready`
-  into `control.committed[4]_reg`, whose data cells and capture flop are all
-  SLVT already;
-- hold met at every corner in both modes (+2.0 ps at FF);
-- clocks pass: no register clock pin over 60 ps of slew at TT (48.7 ps at
-  most), since both routed ECOs give a far clock pin a buffer of its own.
+- electrical: one clock pin, `clkbuf_leaf_13_output_stage.slots[1].gate.gated_clk/A`,
+  at 320.4 ps of slew at FF against 320 ps, on a branch net that the routed
+  ECO's whole route made longer (315.8 ps at 6_final);
+- setup met at every corner in both modes (+9.6 ps at SS), hold met at
+  every corner in both modes (+3.0 ps at FF);
+- every other check passes, routing, the deck and LVS among them, and so
+  does each project check.
 
-Every other check passes, routing, the deck and LVS among them, and so does
-each project check. **The design is not signed off.**
-
-Run clean-4 is `make signoff` on a clean clone of commit 28f46b1 whose
-build folder held run place-split-1's stages up to 6_final (the flow's
-placement with buffer trees by location since commit 1831f22); make ran the
-two routed ECOs, the GDS, the whole sign-off and every project check. Its
-verdict was `SIGNOFF OPEN` on slack alone: setup -12.1 ps at SS on 3
-endpoints (the lanes' first-stage compare), hold +2.0 ps at FF. Clean-5's
-stages up to 8_eco are clean-4's. Neither is a run from an empty build
-folder.
+**The design is not signed off.** The wr_ready path that missed on every
+earlier run now has its credit taken after the sum in the RTL (runs/wr_ready
+into the credit counter). A `make signoff` from an empty build folder at one
+commit with these stages takes about 3 h 45 min on this machine.
 
 ## Release 1.0
 
@@ -75,11 +73,13 @@ own static drop 1.34% on VDD and 1.55% on VSS, against sign-off's 1.39% and
 signoff/pending and under What is closed and what is open below.
 
 Commits after the release change the flow: detailed placement puts buffer
-trees by location on data nets of many loads (1831f22), both ECOs give far
-register clock pins a clock buffer of their own (28f46b1), and a threshold
-ECO follows them (1e344a9). Runs clean-4 and clean-5 (Latest run) are `make
-signoff` at 28f46b1 and 1e344a9. No release has been declared since 1.0,
-and `signoff run --release` has not run on their views.
+trees by location on data nets of many loads (1831f22), the ECOs give far
+register clock pins a clock buffer of their own (28f46b1), a threshold ECO
+follows them (1e344a9), the credit counter takes `word_taken` after its sum
+and one routed ECO replaces two (a0c1e02). Runs clean-4, clean-5 and clean-6
+(Latest run) came after the release. No release has been declared since
+1.0: release 1.1 waits for a `make signoff` from an empty build folder at
+one commit.
 
 ## RTL freeze
 
@@ -100,37 +100,38 @@ report, a review or a failing test.
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the
 specification's uncertainty, hold at the fast corner too. Each row names the
-run and the commit that gave it; run clean-5 is at commit 1e344a9 (its
-stages up to 8_eco those of clean-4 at 28f46b1), run clean-3, the release's
-final run, at commit bc3dd77. Clean-5 changed only cell thresholds, so the
-rows that name clean-4 for its wires, routing and clocks hold for clean-5,
-whose sign-off run gave the same figures for them.
+run and the commit that gave it. Run clean-6's figures are those of its
+whole sign-off run at commit 8ec6db0 (stages up to 7_eco built at a0c1e02
+from an empty build folder, runs/Routing, section Clean-6).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 937.2 ps | WNS -5.1 ps at SS (2 endpoints, 6.8 ps in all) on clean-5's final layout; -12.1 ps on clean-4's (3 endpoints), -11.5 ps on its first ECO and -25.5 ps on its 6_final (own extraction); -27.3 ps on clean-3's (release 1.0) | clean-5 (1e344a9) and clean-4 (28f46b1), whole sign-off runs; clean-3 (bc3dd77) |
-| Fabric clock | 2.5 ns | met at every corner | clean-4, whole sign-off run |
-| Hold | 10 ps uncertainty, every corner | met at every corner in both modes: +2.0 ps at FF, +5.8 at TT, +13.3 at SS | clean-4 and clean-5, whole sign-off runs |
-| Scan shift | 10 ns | setup and hold met in shift at every corner | clean-4, whole sign-off run |
-| Slew, capacitance, fanout | the kit's and the specification's limits | no pin over at any corner in either mode | clean-4, whole sign-off run |
-| Latency, accept to any completed word | at most 10 edges | 10 | bench, `FIGURE latency_cycles` (doc/measurements.rst, dfc55b3) |
-| Latency, accept to the state and tail write into the macros | at most 10 edges | 8 | `make macro-writes`, `FIGURE macro_write_latency_cycles` (dfc55b3) |
-| Same-bin interval x lanes | at most 12 | 2.0 x 6 = 12 | bench, workload run |
+| Core clock | 937.2 ps | met at every corner in both modes: +9.6 ps at SS, +60.0 at TT, +85.8 at FF; -23.4 ps on the routed ECO (7_eco) and -52.6 ps at 6_final by the flow's own extraction | clean-6 (8ec6db0), whole sign-off run |
+| Fabric clock | 2.5 ns | met at every corner | clean-6, whole sign-off run |
+| Hold | 10 ps uncertainty, every corner | met at every corner in both modes: +3.0 ps at FF, +7.6 at TT, +13.0 at SS | clean-6, whole sign-off run |
+| Scan shift | 10 ns | setup and hold met in shift at every corner (+478.1 ps setup at SS) | clean-6, whole sign-off run |
+| Slew, capacitance, fanout | the kit's and the specification's limits | one pin over: `clkbuf_leaf_13_output_stage.slots[1].gate.gated_clk/A` at 320.4 ps of slew at FF against 320 ps (open, on its pending row); none over at SS or TT | clean-6, whole sign-off run |
+| Latency, accept to any completed word | at most 10 edges | 10 | bench, `FIGURE latency_cycles` (clean-6's sign-off run) |
+| Latency, accept to the state and tail write into the macros | at most 10 edges | 8 | `make macro-writes` (clean-6) |
+| Same-bin interval x lanes | at most 12 | 2.0 x 6 = 12 | bench, workload run (clean-6) |
 | `LANES` | 6 planned, 4 to 6 accepted | 6 | bench, `FIGURE lanes` |
-| Cells | about 46,000 (92,000 in the limits) | 67,326 at synthesis | sign-off size check on 113a68c |
-| Macros | thirteen 256x64, no withdrawn shape | 13 `fakeram_256x64` and no withdrawn shape in the synthesized and final netlists, the placed, routed and final databases and the GDS | `make check-withdrawn`, `make check-withdrawn-layout` on clean-4's views (28f46b1); doc/rebank.rst has the proof on route-3-eco's views (a3f97b5) |
+| Cells | about 46,000 (92,000 in the limits) | 66,998 at synthesis; 73,609 standard cells and 13 macros in the final netlist | sign-off size check and final netlist, clean-6 |
+| Hold buffers | none set | 5,220 in the final netlist: 4,869 before the routed ECO (2,002 of them from the tree stage) and 351 from it | clean-6, `make clock-report` |
+| SLVT share | at most 35% of cells | 0.84% (621 of 73,609) in the final netlist | clean-6, `make check-slvt` |
+| Power | 2.0 mW for each macro in the budget | 54.6 mW at TT on the bench's workload, 26.2 mW of it in the macros (estimate, typical-only macro view) | clean-6, whole sign-off run |
+| Macros | thirteen 256x64, no withdrawn shape | 13 `fakeram_256x64` and no withdrawn shape in the synthesized and final netlists, the placed, routed and final databases and the GDS | `make check-withdrawn`, `make check-withdrawn-layout` on clean-6's views |
 | Outline | 1.6:1 at 52% starting utilization | 232.7 x 145.5 um, 1.599:1, 52.0% | place-3 |
-| Line and branch coverage | 90% each | 100% of 403 lines and 168 branches | `signoff run --only coverage` |
-| Mutants | 85% and 70% | 30 of 30 drawn, 20 of 20 in control | `signoff run --only bench,mutants` on dfc55b3 |
-| Scan chains | eight, shift through every one | all eight shift on the final netlist | `make scan-sim` on clean-4's 8_eco.v and clean-5's 9_eco.v |
-| Control outputs after reset | never unknown | known on the synthesized and final netlists | `make xprop-sim` on clean-4's and clean-5's views |
-| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | `make check-floorplan` |
-| Equivalence, RTL match, structure, crossings, gate simulation | pass | pass on the final netlist | clean-4, whole sign-off run |
-| Static IR drop | 3% per rail at 2.0 mW a macro | 1.66% (11.6 mV, VSS) and 1.39% (9.7 mV, VDD) at 54.5 mW, 26.2 mW of it in the macros | clean-4, whole sign-off run |
-| Clock port registers | within the clocks check's bar of the mean | clk within 15.9 ps of the mean at SS (bar 46.9 ps), hclk within 5.0 ps; no register clock pin over 60 ps of slew at TT (48.7 ps at most) | clean-4, sign-off's clocks check |
-| Macro clock lead | about 50 ps (finding 5) | 44.6 to 61.1 ps at FF (93.7 to 112.0 at SS) | clean-4, `make clock-report` |
-| Router markers | none | none: clean-4's final layout passes the routing check, and each ECO route ended with no marker | clean-4 |
-| DRC, LVS, antennas | clean | DRC passes (the deck on 72 of 360 windows; 48,668 markers in 17 rules that stock blocks break too are not judged), LVS passes (metal traced to the cells' pins; the kit has no LVS deck), antennas not applicable (no antenna rules in the kit) | clean-4, whole sign-off run |
+| Line and branch coverage | 90% each | 100% of lines and branches | clean-6, whole sign-off run |
+| Mutants | 85% and 70% | 100% drawn, 100% in control | clean-6, whole sign-off run |
+| Scan chains | eight, shift through every one | all eight shift on the final netlist | `make scan-sim` on clean-6's 8_eco.v |
+| Control outputs after reset | never unknown | known on the synthesized and final netlists | `make xprop-sim` on clean-6's views |
+| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | `make check-floorplan` (clean-6) |
+| Equivalence, RTL match, structure, crossings, gate simulation | pass | pass on the final netlist | clean-6, whole sign-off run |
+| Static IR drop | 3% per rail at 2.0 mW a macro | 1.66% (11.6 mV) at 54.6 mW | clean-6, whole sign-off run |
+| Clock port registers | within the clocks check's bar of the mean | clk within 20.9 ps of the mean at SS, hclk within 3.9 ps; no register clock pin over 60 ps of slew at TT (55.3 ps at most) | clean-6, sign-off's clocks check and `make clock-report` |
+| Macro clock lead | about 50 ps (finding 5) | 47.6 to 57.9 ps at FF (85.6 to 109.0 at SS) | clean-6, `make clock-report` |
+| Router markers | none | none: the final layout passes the routing check | clean-6 |
+| DRC, LVS, antennas | clean | DRC passes (the deck on 72 of 360 windows; 49,215 markers in 17 rules that stock blocks break too are not judged), LVS passes (metal traced to the cells' pins; the kit has no LVS deck), antennas not applicable (no antenna rules in the kit) | clean-6, whole sign-off run |
 
 The macro's Liberty is the kit's typical-only placeholder view, so every
 figure that rests on it is an estimate.
@@ -141,67 +142,49 @@ this single level, which has no partition.
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the reference model, the RTL (frozen), the
-testbench (ten runs, with BUSY's fall held to its window of `hclk` edges),
-mutants (30 of 30) and coverage (100%), the constraints of both modes,
-synthesis, floorplan, the power grid from M1 to M9 with its feed points at
-the bump sites, scan swap and eight chains, placement, the clock tree,
-global routing without overflow, detailed routing and both ECO routes with
-no marker, fill, the GDS, the deck and LVS (run clean-4), slew, capacitance
-and fanout at every corner, hold at every corner in both modes and the
-clocks check (clean-4), static IR drop, the hand-off views
-(`make handoff`), the rebank note with its proof, the measurements and the
-integration notes. The clock rule's minimum width with double spacing is a
-correction of the plan, written in the Plan's section on the clock rule.
-
-The project's own checks (scan shift and reset simulations on the final
-netlist, withdrawn shapes on every view including the GDS, SLVT share, feed
-points, floorplan and utilization, clock report, write latency into the
-macros) pass on clean-4's and clean-5's views, and each is seen to fail on
-a bad input.
-`.ci/run` passed on a clean clone of commit 7ef90ab in 813 s, with an empty
-HOME. The hand-off views and the
-integration notes (doc/integration.rst) hold release 1.0's figures (run
-clean-3); `make handoff` has not run on clean-4 or clean-5.
+Closed on clean-6: setup and hold at every corner in both modes, routing
+with no marker, fill, the GDS, the deck and LVS, the clocks check, static IR
+drop and power, equivalence and gate simulation, the bench, coverage and
+mutants, and every project check (scan shift and reset simulations on the
+final netlist, withdrawn shapes on every view including the GDS, SLVT share,
+feed points, floorplan and utilization, clock report, write latency into the
+macros, and the bad case of each). The clock rule's minimum width with
+double spacing is a correction of the plan, written in the Plan's section on
+the clock rule.
 
 Open, with the best figures:
 
-- Setup at func SS: -5.1 ps on clean-5's final layout (2 endpoints, 6.8 ps
-  in all), from `wr_ready` into `control.committed[4]_reg`, whose data cells
-  and capture flop are SLVT already; its capture leaf has one skew buffer
-  from the first ECO. Before the threshold ECO (clean-4, -12.1 ps) the worst
-  was the lanes' first-stage compare (27 cells deep, its capture clock
-  already 28 ps after the launch clock). Attempts, each recorded in runs/:
-  the fitted wire values at placement and the tree stage (clean-2: 6_final
-  -101.0 to -65.5 ps); a maximum wire length (place-mwl-1), a fanout limit
-  (place-fo-1) and gain buffering (place-gain-1) at placement, all worse at
-  global route; two ECOs on kept guides (clean-3: -27.3 ps); buffer trees by
-  location at placement (place-split-1: 6_final -25.3 ps) and with both ECOs
-  (clean-4: -12.1 ps); the threshold ECO (clean-5: -5.1 ps); the macro lead
-  tuned at SS and the chains threaded by leaf at the tree stage
-  (cts-macro-slow-1, cts-leaf-chains-1, both worse at global route or
-  6_final).
-- The macro clock lead is tuned at the fast corner (44.6 to 61.1 ps on
-  clean-4 against about 50) and comes out at 93.7 to 112.0 ps at the slow
-  one (Plan, Corrections to the plan). Tuned at the slow corner (trial
-  cts-macro-slow-1) it gave the paths into the macros 31 ps of setup, which
-  they did not need, for 20 ps of their hold at FF; not taken.
-- Hold buffers: 2,903 in clean-4's final netlist. Threading the chains by
-  clock leaf after the tree (trial cts-leaf-chains-1) took the tree stage's
-  from 1,767 to 1,035, but its 6_final had 377 functional hold misses
-  against 136, for a reason not yet read; not taken.
-- The ECO routes: the router's incremental mode stops with DRT-1231 at pins
-  of untouched flops beside the ECO's new cells (runs eco-native-1 and
-  clean-3), so each ECO routes every net again on the kept guides, about 1.6
-  hours an ECO at eight threads.
+- Slew at FF: one clock pin, `clkbuf_leaf_13_output_stage.slots[1].gate.gated_clk/A`,
+  at 320.4 ps against 320 ps in both modes. It read 315.8 ps at 6_final;
+  the routed ECO routes every net again and made that branch net longer,
+  after its slew rounds had judged it on 6_final's wires at the slow corner
+  alone. The threshold ECO's SLVT twin of the net's driver took it from
+  322.2 to 320.4 ps; swaps further up moved nothing. Next: the routed ECO's
+  slew rounds judge both corners with a margin, so that the branch buffer
+  is sized up before the route.
+- No `make signoff` has run from an empty build folder at one commit with
+  the present flow: clean-6 began at a0c1e02 and finished its ECO stages at
+  three later commits, and its ECO route's second attempt was run by hand.
+  Release 1.1 waits for that run.
+- Hold buffers: 5,220 in clean-6's final netlist against 2,903 in clean-4's.
+  Most come from the tree stage and the global route's repair (global route
+  read hold -88.4 ps at FF before the routed extraction); not read further.
+- The ECO route's incremental mode: its DRT-1231 stop on clean-3 came from a
+  kept wire that ends off the track grid inside a pin, on a gcell line of
+  the third pass (runs/Routing); the fix that follows, unwiring such nets
+  first, has not run. Retries after a whole route use the incremental mode
+  and passed on clean-6.
+- The macro clock lead is tuned at the fast corner (47.6 to 57.9 ps against
+  about 50) and comes out at 85.6 to 109.0 ps at the slow one (Plan,
+  Corrections to the plan).
 - 96 `hclk` port registers (the counter copies that `ahb_rdata` reads) sit
-  behind a clock gate against the plan; they are within 5.0 ps of the mean
+  behind a clock gate against the plan; they are within 3.9 ps of the mean
   (Design review, open points).
 - The specification's limits give the scan ports a budget in shift alone. The
   project adds its own func budget of half the chain clock's period.
 - An item whose transfer completes at the first edge of `rst_n` is lost with
   the items in flight (Design review, open points).
-- The cell count is 67,326 at synthesis against the plan's estimate of about
+- The cell count is 66,998 at synthesis against the plan's estimate of about
   46,000, mostly in the 16-entry output queue and the merger's shifters; the
   Plan's section on size gives the breakdown and what LANES 4 would remove.
 
@@ -317,6 +300,18 @@ which adds the threshold ECO and makes it the final stage: make took the
 stages up to 8_eco as built, ran 9_eco (290 s), its GDS, the sign-off run
 and the project's checks, and ended with status 0 after 1,414 s; the
 sign-off run's verdict is `SIGNOFF OPEN` (slack open on its pending row).
+
+Run clean-6 is `make signoff` on a clean clone of commit a0c1e02 with an
+empty build folder, started at 07:27: 1 h 32 min to 6_final, then the
+routed ECO. Its whole route left one marker, and the loop of that commit
+began the same whole route again, which repeated the first pass for pass
+and was stopped. Commit a890e68 routes the nets at the markers in the
+incremental mode; that attempt was run by hand as the new loop runs it
+(1,538 s, no marker). `make signoff` in the same folder at a890e68,
+f63e8da and 8ec6db0 then redid the threshold ECO alone each time, as the
+stage records showed, and ended at 8ec6db0 with status 0 and `SIGNOFF OPEN`
+(electrical open on its pending row). Its stage times are in runs/Routing,
+section Clean-6.
 
 ## Hand-off
 
