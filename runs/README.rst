@@ -440,3 +440,43 @@ page named in the last column.
      - n/a
      - 8,454
      - wr_ready into the credit counter
+   * - clean-6, 6_final
+     - a0c1e02 (empty build folder)
+     - make signoff, 14 threads a stage: synthesis to 6_final in 1 h 32 min (detailed route 3,481 s)
+     - -52.6
+     - -184.8
+     - -69.3 (FF)
+     - 0
+     - 0 markers
+     - not read
+     - Routing, clean-6
+   * - clean-6, 7_eco
+     - a0c1e02, second route attempt as a890e68
+     - one routed ECO: 3,351 cells new, moved or resized; whole route 3,665 s (1 marker), incremental retry 1,538 s (0)
+     - -23.4
+     - -37.9
+     - +3.0 (FF)
+     - 0
+     - 0 markers
+     - not read
+     - Routing, clean-6
+   * - clean-6, sign-off at a890e68
+     - a890e68 (stages to 7_eco of a0c1e02)
+     - threshold ECO (85 cells), whole sign-off: SIGNOFF FAIL, slack open (hresetn to ahb_readyout through a hold delay cell), electrical failed (2 clock pins at FF)
+     - -3.9
+     - -3.9 (1 endpoint)
+     - +3.0 (FF)
+     - 0
+     - routing, drc, lvs pass
+     - 10,363 (sign-off)
+     - Routing, clean-6
+   * - clean-6
+     - 8ec6db0 (stages to 7_eco of a0c1e02)
+     - threshold ECO with delay cells and slew drivers (87 cells), whole sign-off: SIGNOFF OPEN, electrical open (1 clock pin at 320.4 ps at FF, on its pending row); every project check passes
+     - +9.6
+     - 0
+     - +3.0 (FF)
+     - 0
+     - routing, drc, lvs pass
+     - 10,363 (sign-off)
+     - Routing, clean-6
