@@ -8,11 +8,12 @@ slave, interrupt and scan ports are on the north edge. This page tells you
 what the parent must provide and what it can rely on. The ports, registers and
 resets are specified in the Interface page.
 
-The clock, power and open-item figures on this page come from run clean-3,
-the final views of release 1.0 (commit bc3dd77) after the second ECO. The
-other figures come from run route-3-eco where it is named; it has the same
-outline, pins, constraints and scan chains. Neither run is signed off. The
-misses that reach the parent are listed under Open items at the end.
+The clock, power and open-item figures on this page come from run clean-6
+(commit 8ec6db0), whose final views are the threshold ECO's (8_eco) and
+from which ``make handoff`` built the views. The other figures come from run
+route-3-eco where it is named; it has the same outline, pins, constraints
+and scan chains. Neither run is signed off. The misses that reach the parent
+are listed under Open items at the end.
 
 Hand-off views
 --------------
@@ -300,7 +301,7 @@ The port budgets count from the mean of the block's register arrivals, so
 the parent must balance its clock to that insertion delay. Its own registers
 on the links must see the clock edge at the same time as the block's
 registers. Sign-off takes the mean midway between the early and the late
-arrival, and set the budgets of clean-3 against these figures:
+arrival, and set the budgets of clean-6 against these figures:
 
 .. list-table::
    :header-rows: 1
@@ -311,18 +312,18 @@ arrival, and set the budgets of clean-3 against these figures:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 360.2
-     - 270.6
-     - 221.3
+     - 368.0
+     - 277.0
+     - 226.9
    * - ``hclk``
-     - 137.5
-     - 101.8
-     - 81.8
+     - 137.1
+     - 101.2
+     - 81.0
 
 Balance to these figures when you time the parent against the block's Liberty.
 A flat timing run with the block's netlist and SPEF finds the same arrivals by
 itself. The spread around the mean comes from ``make clock-report`` on
-clean-3's 8_eco.odb, late at SS and early at FF with the 5% derates. The port
+clean-6's 8_eco.odb, late at SS and early at FF with the 5% derates. The port
 registers, which the budgets reach, lie close to the mean:
 
 .. list-table::
@@ -336,24 +337,24 @@ registers, which the budgets reach, lie close to the mean:
      - Port registers from the mean (ps)
    * - ``clk``
      - SS
-     - 391.8
-     - 295.6 to 460.3
-     - -19.6 to +38.0 (849 registers)
+     - 400.4
+     - 356.1 to 480.5
+     - -20.9 to +8.1 (849 registers)
    * - ``clk``
      - FF
-     - 203.6
-     - 146.2 to 256.3
-     - -11.5 to +32.7
+     - 208.8
+     - 177.7 to 284.3
+     - -13.1 to +11.9
    * - ``hclk``
      - SS
-     - 150.1
-     - 145.1 to 156.2
-     - -5.0 to +3.8 (170 registers)
+     - 149.6
+     - 145.7 to 154.3
+     - -3.9 to +1.2 (170 registers)
    * - ``hclk``
      - FF
-     - 75.1
-     - 70.4 to 81.3
-     - -4.7 to +5.8
+     - 74.5
+     - 71.0 to 77.8
+     - -3.5 to +3.4
 
 ``clk`` drives nine ``BUFx12f`` inputs inside the block (the root of the
 register tree, one delay buffer and the heads of the seven chains that feed
@@ -386,7 +387,9 @@ synchronizer.
 
 The path from ``hresetn`` to ``ahb_readyout`` is combinational. With both
 budgets at 1,125 ps and 75 ps of uncertainty it has 175 ps inside the block,
-and the parent must time it as one path through the block.
+and the parent must time it as one path through the block. On clean-6 it
+meets that at SS with 9.6 ps to spare, through a hold delay cell on
+``hresetn`` that hold repair put ahead of the port buffer.
 
 After power-up the core accepts no item until software has written ``BASE``,
 ``SIZE`` and CONTROL.CLEAR and BUSY has fallen. The bus must hold
@@ -400,7 +403,7 @@ Full scan uses ``SDFHx1``, stitched into eight chains by location. Chains 0
 to 6 run on ``clk`` and chain 7 on ``hclk``, and no chain mixes the clocks, so
 there is no lockup latch. ``SDFHx1`` has an inverted output alone, so every
 stage inverts, and a chain of odd length delivers its pattern inverted at
-``scan_out``. The lengths below are from flow/scan_chains.txt of clean-3,
+``scan_out``. The lengths below are from flow/scan_chains.txt of clean-6,
 which also gives each chain's order from ``scan_in`` to ``scan_out``.
 ``make scan-sim`` shifted through all eight chains on the final netlist.
 
@@ -438,14 +441,14 @@ used to drive the root buffer of its tree and thirteen counter flops directly,
 and with the zero minimum in shift their scan-enable pins missed hold by up to
 258.3 ps at SS. The ECO added links at the port until hold from ``scan_en`` in
 shift had 25 ps at both corners (``ECO_SCAN_ENABLE_MARGIN``), which took 20.
-The pin now drives 19 ``BUFx2`` in a row and then a ``BUFx6f`` that drives the
-old loads. On route-3-eco sign-off then read, in shift, a hold slack from ``scan_en`` of +93.9
+On route-3-eco the pin drove 19 ``BUFx2`` in a row and then a ``BUFx6f``
+that drove the old loads; on clean-6 the row holds 18 ``BUFx2``. On route-3-eco sign-off then read, in shift, a hold slack from ``scan_en`` of +93.9
 ps at SS, +57.0 ps at TT and +34.7 ps at FF
 (``counters.count_dropped[30]_reg``), and a setup slack of 4.44 ns at SS. The
 parent needs no delay of its own on ``scan_en``, and must only keep its changes
-within 3,000 ps of the edge in shift. On clean-3 the ECO's estimate of that
-hold went from -255.9 to +32.1 ps with 20 links, and sign-off's hold in shift
-is met at SS and TT and missed at FF only on two internal paths (Open items).
+within 3,000 ps of the edge in shift. On clean-6 the ECO's estimate of that
+hold went from -231.4 to +29.9 ps with 19 links, and sign-off's hold in shift
+is met at every corner (+3.0 ps at FF, on an internal path).
 
 Power
 -----
@@ -485,15 +488,15 @@ sites. A bump column that reaches no strap adds nothing to the block's feed.
      - Share of the limit
      - Worst point
    * - VSS
-     - 1.67% (11.7 mV)
-     - 56% of the 3%
+     - 1.66% (11.6 mV)
+     - 55% of the 3%
      - ``macro_clock_buffer_1`` at (20.4, 146.3) um
    * - VDD
-     - 1.39% (9.7 mV)
-     - 46% of the 3%
+     - 1.30% (9.1 mV)
+     - 43% of the 3%
      - ``macro_clock_buffer_0`` at (99.5, 87.2) um
 
-The analysis ran in func mode at TT on the bench's workload, 54.4 mW in all,
+The analysis ran in func mode at TT on the bench's workload, 54.6 mW in all,
 with the specification's 2.0 mW for each macro (26.2 mW for the thirteen).
 It rests on the macro's typical-only view and on that assumed macro power, and
 the activity comes from a run without cell delays, so both drops are
@@ -501,9 +504,9 @@ estimates.
 
 The specification's limit is 3% of the 0.7 V supply on each rail, and in a
 hierarchy it is shared out between the levels, since their drops add. The block
-uses 1.67% on VSS and 1.39% on VDD, so the package, the bumps and any parent
-grid between the bumps and the block's straps have at most 1.33% (9.3 mV) left
-on VSS and 1.61% (11.3 mV) on VDD. Put a bump of each rail over the block at
+uses 1.66% on VSS and 1.30% on VDD, so the package, the bumps and any parent
+grid between the bumps and the block's straps have at most 1.34% (9.4 mV) left
+on VSS and 1.70% (11.9 mV) on VDD. Put a bump of each rail over the block at
 the sites above, or run the IR analysis again with the parent's own sites
 (scripts/power_sources.py takes the pitch, the first site and the pad size as
 options). The same holds for any orientation other than R0.
@@ -511,21 +514,13 @@ options). The same holds for any orientation other than R0.
 Open items
 ----------
 
-Clean-3 gave ``SIGNOFF FAIL``. These misses reach the parent; the timing
-ones stand in signoff/pending with their figures:
+Clean-6 gave ``SIGNOFF OPEN``. Setup and hold are met at every corner in
+both modes (setup +9.6 ps at SS, hold +3.0 ps at FF), and every output and
+input meets its budget. One miss stands in signoff/pending with its figure:
 
-* Setup at SS misses by 27.3 ps on 45 endpoints, the worst from
-  ``offset.second_shift[0]_reg`` into ``merger.words``. Two of them are on a
-  port path: from ``wr_ready`` into ``control.committed[4]`` and ``[3]``,
-  which miss by 5.2 and 2.3 ps, so the budget of ``wr_ready`` is short by
-  5.2 ps at SS. Every output meets its budget (the least slack, 54.3 ps on
-  ``setup_ready`` and 30.6 ps on ``ahb_readyout``). TT and FF meet (read
-  with OpenSTA from clean-3's sign-off parasitics at SS, with the sign-off
-  derates).
-* Hold misses by 2.9 ps at FF in both modes on two internal paths, from
-  ``capture.beat_state[222]`` into ``lanes[5].lane_unit.held_difference[6]``.
-  SS and TT meet.
-* One clock pin inside the block, ``fabric.clear_crossing.clear_size_word[0]_reg/CLK``,
-  has 64.4 ps of slew at TT against 60 ps.
-* No pin is over a slew, capacitance or fanout limit at any corner.
-
+* One clock pin inside the block,
+  ``clkbuf_leaf_13_output_stage.slots[1].gate.gated_clk/A``, has 320.4 ps
+  of slew at FF against the 320 ps limit. It lies on the branch net of an
+  output slot's clock gate and reaches no port, so the parent sees it only
+  through that slot's clock arrival, which the figures above include.
+* No other pin is over a slew, capacitance or fanout limit at any corner.
