@@ -156,22 +156,21 @@ Every latency of the plan is kept, because nothing in the schedule moved:
    * - ``latency_cycles``
      - at most 10
      - 10
-     - route-3-eco, whole sign-off run
+     - clean-6, whole sign-off run
    * - ``same_bin_interval_cycles``
      - 2
      - 2.0 with 6 lanes
-     - route-3-eco, whole sign-off run
+     - clean-6, whole sign-off run
 
 RTL assertions check that each group's write lands at its edge and that no
-macro is read and written in one cycle. Note that setup at the slow corner is
-still open (-83.3 ps in route-3-eco), on a path from ``wr_ready`` into the
-output register that touches no macro.
+macro is read and written in one cycle. Setup and hold are met at every
+corner on clean-6's final layout (+9.6 ps at SS, +3.0 ps of hold at FF).
 
 Cost against the plan
 ---------------------
 
 The plan takes the thirteen macros at 9,129 um2 and 26 mW (Plan, sections
-Floorplan and Power). The table compares run route-3-eco with what the
+Floorplan and Power). The table compares run clean-6 with what the
 withdrawn shapes would have needed, from their LEF outlines and pins.
 
 .. list-table::
@@ -225,14 +224,14 @@ placeholder views give every shape the same 1.345 pJ an edge and 128.9 uW of
 leakage, so they cannot rank the shapes, and this note gives no power for the
 withdrawn ones. The same bits are read and written each cycle either way, so a
 difference would lie in the decoders, control and clock of the extra macros.
-Of the 54.6 mW of route-3-eco, 26.2 mW is in the macros: 2.0 mW for each of
+Of the 54.6 mW of clean-6, 26.2 mW is in the macros: 2.0 mW for each of
 the thirteen and about 0.2 mW of switching on their output nets. The figure
 rests on the typical-only view and is an estimate.
 
 Static IR drop
 --------------
 
-Run route-3-eco gives a static drop of 1.70% (11.9 mV) at 54.6 mW, against
+Run clean-6 gives a static drop of 1.66% (11.6 mV, VSS) at 54.6 mW, against
 the specification's 3% on each rail. The figure assumes the following:
 
 * Each macro draws the specification's 2.0 mW (``macro_mw`` in the limits),
@@ -278,9 +277,9 @@ the placed, routed and final databases, the final netlist and the final GDS.
 Both first run the bad inputs below with ``--expect-reject`` and fail if any
 of them passes.
 
-On the views of run route-3-eco (commit b5fbeef), with the check of commit
-a3f97b5 and ``6_final.odb`` added to ``WITHDRAWN_LAYOUT``, every view
-holds the thirteen macros and no withdrawn shape:
+On the views of run clean-6 (commit 8ec6db0), ``make check-withdrawn`` and
+``make check-withdrawn-layout`` of ``make signoff`` found the thirteen
+macros and no withdrawn shape in every view:
 
 .. list-table::
    :header-rows: 1
@@ -292,42 +291,36 @@ holds the thirteen macros and no withdrawn shape:
      - Printed
    * - Synthesized netlist
      - ``build/synth/plane_compressor.v``
-     - 67,339
+     - 67,011
      - ``fakeram_256x64 x13``, no withdrawn shape
    * - Placed database
      - ``3_place.odb``
-     - 69,717
+     - 70,757
      - ``fakeram_256x64 x13``, no withdrawn shape
    * - Routed database
      - ``5_2_route.odb``
-     - 73,791
-     - ``fakeram_256x64 x13``, no withdrawn shape
-   * - Finished database
-     - ``6_final.odb``
-     - 177,766
+     - 74,898
      - ``fakeram_256x64 x13``, no withdrawn shape
    * - Final database
-     - ``7_eco.odb``
-     - 181,125
+     - ``8_eco.odb``
+     - 182,359
      - ``fakeram_256x64 x13``, no withdrawn shape
    * - Final netlist
-     - ``7_eco.v``
-     - 72,256
+     - ``8_eco.v``
+     - 73,622
      - ``fakeram_256x64 x13``, no withdrawn shape
    * - GDS
-     - ``7_eco.gds``
-     - 1,192,154
-     - 170 cells, top ``plane_compressor``, ``fakeram_256x64 x13``, no
+     - ``8_eco.gds``
+     - 1,174,758
+     - 154 cells, top ``plane_compressor``, ``fakeram_256x64 x13``, no
        withdrawn shape
 
-The counts of ``6_final.odb``, ``7_eco.odb`` and the GDS include fill, and
-the GDS count includes vias.
-The lines printed on the final GDS::
+The counts of ``8_eco.odb`` and the GDS include fill, and the GDS count
+includes vias. The lines printed on the final GDS::
 
-   check_withdrawn: 16 usable macros, withdrawn fakeram7_256x256, fakeram_256x128
-   check_withdrawn: reading build/flow/7_eco.gds
-     170 cells, top plane_compressor
-     1192154 instances, usable macros: fakeram_256x64 x13
+   check_withdrawn: reading build/flow/8_eco.gds
+     154 cells, top plane_compressor
+     1174758 instances, usable macros: fakeram_256x64 x13
      no withdrawn shape
    check_withdrawn: PASS
 
