@@ -94,3 +94,57 @@ The last two rows moved with ABC's mapping of the whole netlist, which any
 change to the RTL reshuffles; they are not a result of the fix. The path
 into ``output_stage.count`` has the same shape (``count + pushed - taken``)
 but 97 ps to spare at synthesis, so it was left as it is.
+
+On the layout
+-------------
+
+Run clean-6 built the new RTL from an empty build folder (runs/Routing,
+section Clean-6). On its final layout, with sign-off's SS parasitics and the
+constraints read after them, ``wr_ready`` into ``control.committed[4]`` has
++35.6 ps against clean-5's -5.1 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 20 20
+
+   * - Part
+     - Clean-5 (ps)
+     - Clean-6 (ps)
+   * - Port to ``word_taken``: wire, port buffer, ``load``, the buffer tree
+     - 106.1
+     - 144.7
+   * - ``word_taken`` to the flop's D
+     - 258.2 (11 cells)
+     - 161.9 (5 cells)
+   * - Capture clock against the mean at SS
+     - 59.4 early
+     - 41.5 early
+   * - Slack
+     - -5.1
+     - +35.6
+
+The worst path from ``wr_ready`` is now into ``output_stage.count[3]``
+(+17.2 ps), whose count has the same shape. The whole sign-off run met setup
+at every corner (+9.6 ps at SS, on ``hresetn`` into ``ahb_readyout``).
+
+Own sessions against sign-off
+-----------------------------
+
+An own OpenROAD session on clean-5's final layout read the worst setup at
++8.3 ps where sign-off read -5.1 ps. The budgets of the ``clk`` ports count
+from a reference register that ``at_mean_arrival`` picks, in the SDC, as
+the one nearest the mean clock arrival at the moment the SDC is read. The
+session read the SDC before any parasitics, when the tree's wires were
+missing and the mean was 245.3 ps at SS, so it picked
+``capture.coefficients[194]_reg``, which arrives at 378.0 ps once the SPEF is
+in, against 394.2 ps for sign-off's ``packer.first_bits[67]_reg``. Every
+``clk`` input therefore read 16.2 ps kinder (``wr_ready`` into
+``committed[4]`` +11.1 against -5.1 ps), and the worst slack of the session
+was an internal path at +8.3 ps, which no reference touches.
+
+Read after the SPEF, the SDC picks sign-off's register with the slow corner
+alone loaded, and a register within 1.5 ps of it with both corners loaded,
+since the pick then weighs the worst offset over both. The flow's ECO
+sessions read the constraints again once the extraction is in, and the
+threshold ECO now does so too (commit a0c1e02). The probe above reads
+clean-6 so and gives sign-off's worst slack, +9.64 ps.
