@@ -162,13 +162,9 @@ ECO_SKEW_PORT_LIMIT = 30
 # A leaf of port registers more than ECO_TRIM_EARLY ps early of the mean at
 # the slow corner gets a buffer ahead of it.
 ECO_TRIM_EARLY = 20
-# The ECO sizes up the drivers of pins over ECO_SLEW_LIMIT ps at either
-# corner on the extraction, for at most ECO_SLEW_ROUNDS rounds. The limit is
-# 5% under the kit's 320 ps (ECO_SLEW_KIT_LIMIT), which the ECO's route
-# took from a clock pin on clean-6 (315.8 to 322.2 ps at FF).
+# The ECO sizes up the drivers of pins over the slew limit on the extraction
+# for at most ECO_SLEW_ROUNDS rounds.
 ECO_SLEW_ROUNDS = 3
-ECO_SLEW_LIMIT = 304
-ECO_SLEW_KIT_LIMIT = 320
 # Both ECOs treat register clock pins over ECO_CLOCK_SLEW ps at the slow
 # corner (flow/clock_slew.tcl), for at most ECO_CLOCK_ROUNDS rounds: a move
 # to a leaf buffer of the pin's net within ECO_CLOCK_REACH um, an

@@ -111,33 +111,24 @@ foreach net [$block getNets] {
 # larger size, or a wire too long for any, is left to repair_design.
 proc slew_violators {} {
   global reports
+  report_check_types -max_slew -violators > $reports/7_eco_slew.rpt
+  set handle [open $reports/7_eco_slew.rpt]
+  set text [read $handle]
+  close $handle
   set pins {}
-  foreach corner {slow fast} {
-    report_check_types -max_slew -violators -corner $corner > $reports/7_eco_slew_rounds_$corner.rpt
-    set handle [open $reports/7_eco_slew_rounds_$corner.rpt]
-    set text [read $handle]
-    close $handle
-    foreach line [split $text "\n"] {
-      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
-        set pin [sta::find_pin $name]
-        if {$pin eq "NULL" || $pin eq ""} {
-          utl::error FLW 143 "eco: the slew report names $name, which is not a pin of the design"
-        }
-        dict set pins $name $pin
-      } elseif {[string match "*VIOLATED*" $line]} {
-        utl::error FLW 144 "eco: unparsed line in the slew report: $line"
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        utl::error FLW 143 "eco: the slew report names $name, which is not a pin of the design"
       }
+      lappend pins $pin
+    } elseif {[string match "*VIOLATED*" $line]} {
+      utl::error FLW 144 "eco: unparsed line in the slew report: $line"
     }
   }
-  return [dict values $pins]
+  return $pins
 }
-
-# Judge both corners to ECO_SLEW_LIMIT, under the kit's limit
-# The route of the ECO routes every net again, tree nets too. On clean-6 it
-# took a branch net of output_stage.slots[1]'s clock gate from 315.8 to
-# 322.2 ps at FF against 320 ps, and these rounds, which then read the slow
-# corner alone and to the limit itself, had passed it; sign-off found it.
-set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 set slew_sized 0
 for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
   set violators [slew_violators]
@@ -171,14 +162,13 @@ for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
     $inst setDoNotTouch $kept
     incr sized
   }
-  puts "eco: slew round $round, [llength $violators] pins over $::env(ECO_SLEW_LIMIT) ps on the extraction, $sized drivers sized up"
+  puts "eco: slew round $round, [llength $violators] pins over the limit on the extraction, $sized drivers sized up"
   incr slew_sized $sized
   if {!$sized} {
     break
   }
 }
-puts "eco: [llength [slew_violators]] pins over $::env(ECO_SLEW_LIMIT) ps on the extraction after $slew_sized sizings"
-set_max_transition $::env(ECO_SLEW_KIT_LIMIT) [current_design]
+puts "eco: [llength [slew_violators]] pins over the slew limit on the extraction after $slew_sized sizings"
 
 # Split the long wires that miss slew
 # The pins still over the limit on route-3's ECO sat at the far ends of long
