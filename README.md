@@ -159,9 +159,11 @@ Open, with the best figures:
   the routed ECO routes every net again and made that branch net longer,
   after its slew rounds had judged it on 6_final's wires at the slow corner
   alone. The threshold ECO's SLVT twin of the net's driver took it from
-  322.2 to 320.4 ps; swaps further up moved nothing. Next: the routed ECO's
-  slew rounds judge both corners with a margin, so that the branch buffer
-  is sized up before the route.
+  322.2 to 320.4 ps; swaps further up moved nothing. A trial of the routed
+  ECO's slew rounds at both corners to 304 ps, on clean-6's 6_final, sized
+  the branch driver to its largest size and still left the slot's three
+  leaf pins at 304.4 to 309.6 ps at FF, so it was not kept. Next: a clock
+  buffer near those leaves, as the clock round gives far register pins.
 - No `make signoff` has run from an empty build folder at one commit with
   the present flow: clean-6 began at a0c1e02 and finished its ECO stages at
   three later commits, and its ECO route's second attempt was run by hand.
