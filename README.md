@@ -32,6 +32,11 @@ row:
 - every other check passes, routing, the deck and LVS among them, and so
   does each project check.
 
+`signoff run signoff/plane_compressor.toml --release` on the same views gives
+`SIGNOFF FAIL` (28 passed; failed: electrical), the same single item, since
+the release bars allow nothing open; its record check passes on the figures
+that clean-6 wrote (runs/signoff.csv).
+
 **The design is not signed off.** The wr_ready path that missed on every
 earlier run now has its credit taken after the sum in the RTL (runs/wr_ready
 into the credit counter). A `make signoff` from an empty build folder at one
