@@ -212,8 +212,8 @@ It runs the model's self-test, `signoff run signoff/plane_compressor.toml
 --only lock,design,bench,coverage,mutants`, synthesis with the withdrawn-shape check,
 the flow through placement with `signoff run --early` on the placed database
 and the floorplan check, and the floorplan check's own bad cases. `.ci/run`
-calls it. It took 813 s on a clean clone of commit 7ef90ab, with nothing
-else running.
+calls it. It took 1,195 s on a clean clone of commit 96ba3ed with an empty
+HOME, beside a `make signoff` that was starting its placement.
 
 ## Full build and sign-off
 
@@ -319,6 +319,11 @@ f63e8da and 8ec6db0 then redid the threshold ECO alone each time, as the
 stage records showed, and ended at 8ec6db0 with status 0 and `SIGNOFF OPEN`
 (electrical open on its pending row). Its stage times are in runs/Routing,
 section Clean-6.
+
+Run clean-7 is `make signoff` on a clean clone of commit 873d610 with an
+empty build folder, started at 12:47, whose flow is clean-6's as it ended.
+It had not finished when these records were written; its stage records let
+the same folder finish it at the same commit.
 
 ## Hand-off
 
