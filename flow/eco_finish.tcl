@@ -28,7 +28,9 @@ set block [ord::get_db_block]
 # With ECO_ROUTE_FULL=1 every signal net loses its wires and the router
 # routes the whole block as the detailed route stage does. In the
 # incremental mode it keeps the wiring that it reads where no marker lies on
-# it and routes the nets that the ECO unwired. Both follow the guides that
+# it and routes the nets that the ECO unwired, and the nets whose wires end
+# on a gcell line inside one of their own pins lose their wires first
+# (unwire_split_pin_ends, flow/eco_route.tcl). Both follow the guides that
 # the ECO's session kept and made. On route-5's ECO placement, with guides
 # made new by a global route here, the incremental mode stopped with
 # DRT-1231 (a pin without access point) at pins of flops far from any
@@ -43,8 +45,10 @@ if {$full} {
       incr unwired
     }
   }
+} else {
+  set unwired [llength [unwire_split_pin_ends $block]]
 }
-puts "eco route: attempt $attempt reads [file tail $input], [expr {$full ? "routes every net, $unwired unwired" : "routes incrementally"}]"
+puts "eco route: attempt $attempt reads [file tail $input], [expr {$full ? "routes every net, $unwired unwired" : "routes incrementally, $unwired split nets unwired"}]"
 
 # The router follows the guides that the ECO's session kept and made
 # (flow/eco.tcl); no global route runs here.

@@ -55,14 +55,17 @@ $(ROUTE_STAGES:%=$(ROUTE_BUILD)/%.odb):
 # every net again as the detailed route stage does. Both follow the guides
 # that the ECO's own session keeps and makes by an incremental global route.
 # On new guides the incremental mode stopped with DRT-1231 at pins of
-# untouched flops (run eco-native-1), and a whole route moved the wires that
-# the repair was judged on (run clean-2-eco). On the kept guides the
-# incremental mode passed its first two passes on clean-2's first ECO and
-# then stopped with DRT-1231 at merger.tail_copy[162]_reg/D, an untouched
-# flop, 48 minutes in (run clean-3, runs/Routing), so the ECOs route
-# every net on the kept guides from the start. An incremental attempt that
+# untouched flops (run eco-native-1), and on the kept guides in its third
+# pass at merger.tail_copy[162]_reg/D, an untouched flop whose wire from
+# 6_final ends inside the pin on a gcell line (run clean-3, runs/Routing).
+# A whole route instead moved the wires of untouched nets that the repair
+# was judged on (run clean-2-eco), and on clean-6 it made a clock branch net
+# longer than at 6_final, which put a leaf buffer's input over the slew
+# limit at FF. The incremental mode now first unwires each net whose wire
+# ends on a gcell line inside one of its own pins (flow/eco_route.tcl), so
+# that the wiring of the other nets is kept. An incremental attempt that
 # stops with DRT-1231 is followed by a whole route.
-ECO_ROUTE_INCREMENTAL = 0
+ECO_ROUTE_INCREMENTAL = 1
 
 # Each ECO edits the database in its own script, then routes and finishes in
 # flow/eco_finish.tcl, one session for each routing attempt. An attempt that

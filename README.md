@@ -233,13 +233,17 @@ into the macros, and the bad cases of each check. The summary is in
 
 The routed ECO (7_eco, flow/eco.tcl) edits the routed database inside an
 incremental global route, which guides the nets that it changes and keeps
-the other nets' guides, then routes every net again on those guides, each
-routing attempt in a session of its own (flow/eco_finish.tcl). It repairs
+the other nets' guides, then routes in the router's incremental mode on
+those guides, each routing attempt in a session of its own
+(flow/eco_finish.tcl). The other nets keep their wires, except those whose
+wire ends on a gcell line inside one of their own pins, where the router
+stops with DRT-1231 (a pin without an access point); those are routed again
+with the changed nets (flow/eco_route.tcl). It repairs
 slew, setup and hold in both modes on the final extraction with the margins
 that the route takes away (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN in
 flow/config.mk), so that one routed ECO serves where the runs up to clean-5
-needed two. The router's incremental mode stays as a setting
-(`ECO_ROUTE_INCREMENTAL` in flow/route.mk), with a whole route after an
+needed two. A whole route of every net stays as a setting
+(`ECO_ROUTE_INCREMENTAL = 0` in flow/route.mk), and follows an incremental
 attempt that stops with DRT-1231. The threshold ECO (8_eco,
 flow/eco_threshold.tcl) then swaps the cells of the paths that the routed ECO
 leaves within 8 ps of setup at SS to their SLVT twins, which differ only in
