@@ -511,6 +511,45 @@ hold endpoints than on place-split-1, for 45 fewer scan ones. Adopting it
 would also need the chain order after the tree to reach the scan simulation
 and the hand-off in place of the placement's.
 
+Why functional hold grew under threading by leaf
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read later on the trial's kept databases (cts-leaf-chains-1 against
+place-split-1, own OpenROAD sessions at FF on each run's 6_final
+extraction, every endpoint's hold path). The data paths did not change; the
+capture clocks did:
+
+- Of the 377 D endpoints that miss at FF in the trial, 342 have the same
+  startpoint as in place-split-1. Their slack fell by 13,801 ps in all:
+  10,933 ps from a later capture clock (median +31.2 ps), 2,858 ps from an
+  earlier launch clock and 10 ps from the data paths. That rules out the
+  candidate above (a different course of the setup repair at global route),
+  which would show in the data paths.
+- 203 of the misses lie in three output slots, ``slots[9]`` (95, capture
+  clock +39.5 ps on average), ``slots[6]`` (54, +64.7 ps) and ``slots[14]``
+  (54, +44.9 ps). Over all 4,528 output-stage D pins the median change is
+  -0.2 ps, so the shift belongs to those branches.
+- At FF the step from each slot's branch buffer to its leaf buffers grew
+  from 56.5, 70.4 and 46.7 ps to 120.8, 123.7 and 119.5 ps. The branch nets
+  kept their length but changed layers: ``clknet_1_0_0_output_stage.slots[6]``
+  is 211 um with 31 um on M2 to M4 in place-split-1 and 219 um with 186 um on
+  M3 and M4 in the trial (31.9 to 42.4 fF, 4.6 to 6.2 kOhm). The layer
+  change is already in the global route's guides (5_1_grt.odb: 96 um of M3
+  and 137 um of M4 against 43 um of M4), so it is no detailed-route effect.
+  Over all 230 non-leaf clock nets the M2 to M4 share is 27.6% against
+  24.4%.
+- The tree stage estimates every clock wire on M5, so its hold repair could
+  not see the longer branch delays.
+
+Not read: why the global router took these clock nets down to M3 and M4 in
+the trial (the likely candidate is the 20 mm of extra chain wire, which
+changes the congestion that the router balances; its extra iterations ran to
+27 of 30 against 21), how the added delay splits between resistance, vias
+and topology, and the trial's setup loss. The same pattern stands on
+clean-6 (below in runs/Routing, Hold buffers by stage): the slot-1 branch
+net there has 87 um of M4 and 130.4 ps from branch to leaf at FF, read on
+one path.
+
 Checks seen to fail
 -------------------
 

@@ -121,7 +121,7 @@ from an empty build folder, runs/Routing, section Clean-6).
 | Same-bin interval x lanes | at most 12 | 2.0 x 6 = 12 | bench, workload run (clean-6) |
 | `LANES` | 6 planned, 4 to 6 accepted | 6 | bench, `FIGURE lanes` |
 | Cells | about 46,000 (92,000 in the limits) | 66,998 at synthesis; 73,609 standard cells and 13 macros in the final netlist | sign-off size check and final netlist, clean-6 |
-| Hold buffers | none set | 5,220 in the final netlist: 4,869 before the routed ECO (2,002 of them from the tree stage) and 351 from it | clean-6, `make clock-report` |
+| Hold buffers | none set | 5,220 in the final netlist: 2,002 from the tree stage and 3,218 from the routed ECO (counted by instance in each stage's netlist) | clean-6, `make clock-report` |
 | SLVT share | at most 35% of cells | 0.84% (621 of 73,609) in the final netlist | clean-6, `make check-slvt` |
 | Power | 2.0 mW for each macro in the budget | 54.6 mW at TT on the bench's workload, 26.2 mW of it in the macros (estimate, typical-only macro view) | clean-6, whole sign-off run |
 | Macros | thirteen 256x64, no withdrawn shape | 13 `fakeram_256x64` and no withdrawn shape in the synthesized and final netlists, the placed, routed and final databases and the GDS | `make check-withdrawn`, `make check-withdrawn-layout` on clean-6's views |
@@ -173,9 +173,12 @@ Open, with the best figures:
   the present flow: clean-6 began at a0c1e02 and finished its ECO stages at
   three later commits, and its ECO route's second attempt was run by hand.
   Release 1.1 waits for that run.
-- Hold buffers: 5,220 in clean-6's final netlist against 2,903 in clean-4's.
-  Most come from the tree stage and the global route's repair (global route
-  read hold -88.4 ps at FF before the routed extraction); not read further.
+- Hold buffers: 5,220 in clean-6's final netlist against 2,903 in clean-4's:
+  2,002 from the tree stage and 3,218 from the routed ECO, which started
+  from hold -69.3 ps at FF and repairs to a 12 ps margin (runs/Routing,
+  Hold buffers by stage). The branch clock nets of some output slots run on
+  M3 and M4 instead of M5 and M6, which makes their capture clocks late; why
+  the global router puts them there was not read.
 - The ECO route's incremental mode: its DRT-1231 stop on clean-3 came from a
   kept wire that ends off the track grid inside a pin, on a gcell line of
   the third pass (runs/Routing); the fix that follows, unwiring such nets
