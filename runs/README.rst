@@ -480,3 +480,23 @@ page named in the last column.
      - routing, drc, lvs pass
      - 10,363 (sign-off)
      - Routing, clean-6
+   * - clean-7
+     - 873d610 (empty build folder)
+     - make signoff with clean-6's final flow: bit for bit clean-6's up to 6_final; stopped in the routed ECO when its session ended, not finished
+     - -52.6 (6_final)
+     - -184.8
+     - -69.3 (FF)
+     - 0
+     - 0 markers
+     - not read
+     - Routing, clean-7
+   * - eco-incr-1
+     - a8554a1
+     - the routed ECO's route alone on clean-6's ECO placement, incremental after unwiring 49 nets split on a gcell line inside a pin: 0 markers in 2,137 s; the threshold ECO after it: 41 cells, +10.1 ps
+     - -22.7
+     - -34.8
+     - +3.2 (FF)
+     - 0
+     - 0 markers
+     - not read
+     - Routing, eco-incr-1
