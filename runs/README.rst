@@ -500,3 +500,23 @@ page named in the last column.
      - 0 markers
      - not read
      - Routing, eco-incr-1
+   * - clean-8, 6_final
+     - 3c39f23 (empty build folder)
+     - make signoff, 14 threads a stage: synthesis to 6_final in 1 h 29 min, bit for bit clean-6's
+     - -52.6
+     - -184.8
+     - -69.3 (FF)
+     - 0
+     - 0 markers
+     - not read
+     - Routing, clean-8
+   * - clean-8
+     - 3c39f23 (empty build folder)
+     - routed ECO in the incremental mode (1,906 s, 0 markers), threshold ECO (41 cells), whole sign-off in 2 h 45 min from empty: SIGNOFF FAIL, clocks failed (2 register clock pins at 68.6 ps at TT against 60); electrical and slack pass; every project check passes
+     - +10.1
+     - 0
+     - +3.2 (FF)
+     - 0
+     - routing, drc, lvs pass
+     - 10,363 (sign-off)
+     - Routing, clean-8
