@@ -8,9 +8,10 @@ slave, interrupt and scan ports are on the north edge. This page tells you
 what the parent must provide and what it can rely on. The ports, registers and
 resets are specified in the Interface page.
 
-The clock, power and open-item figures on this page come from run clean-6
-(commit 8ec6db0), whose final views are the threshold ECO's (8_eco) and
-from which ``make handoff`` built the views. The other figures come from run
+The clock, power and open-item figures on this page come from run clean-8
+(``make signoff`` from an empty build folder at commit 3c39f23), whose final
+views are the threshold ECO's (8_eco) and from which ``make handoff`` built
+the views. The other figures come from run
 route-3-eco where it is named; it has the same outline, pins, constraints
 and scan chains. Neither run is signed off. The misses that reach the parent
 are listed under Open items at the end.
@@ -301,7 +302,7 @@ The port budgets count from the mean of the block's register arrivals, so
 the parent must balance its clock to that insertion delay. Its own registers
 on the links must see the clock edge at the same time as the block's
 registers. Sign-off takes the mean midway between the early and the late
-arrival, and set the budgets of clean-6 against these figures:
+arrival, and set the budgets of clean-8 against these figures:
 
 .. list-table::
    :header-rows: 1
@@ -312,18 +313,18 @@ arrival, and set the budgets of clean-6 against these figures:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 368.0
+     - 368.2
      - 277.0
      - 226.9
    * - ``hclk``
-     - 137.1
-     - 101.2
-     - 81.0
+     - 136.9
+     - 101.0
+     - 80.9
 
 Balance to these figures when you time the parent against the block's Liberty.
 A flat timing run with the block's netlist and SPEF finds the same arrivals by
 itself. The spread around the mean comes from ``make clock-report`` on
-clean-6's 8_eco.odb, late at SS and early at FF with the 5% derates. The port
+clean-8's 8_eco.odb, late at SS and early at FF with the 5% derates. The port
 registers, which the budgets reach, lie close to the mean:
 
 .. list-table::
@@ -337,24 +338,24 @@ registers, which the budgets reach, lie close to the mean:
      - Port registers from the mean (ps)
    * - ``clk``
      - SS
-     - 400.4
-     - 356.1 to 480.5
-     - -20.9 to +8.1 (849 registers)
+     - 400.5
+     - 356.5 to 489.6
+     - -21.1 to +6.6 (849 registers)
    * - ``clk``
      - FF
      - 208.8
-     - 177.7 to 284.3
-     - -13.1 to +11.9
+     - 178.4 to 286.3
+     - -13.2 to +10.7
    * - ``hclk``
      - SS
-     - 149.6
-     - 145.7 to 154.3
-     - -3.9 to +1.2 (170 registers)
+     - 149.3
+     - 145.7 to 153.8
+     - -3.7 to +1.4 (170 registers)
    * - ``hclk``
      - FF
-     - 74.5
-     - 71.0 to 77.8
-     - -3.5 to +3.4
+     - 74.4
+     - 70.7 to 77.9
+     - -3.7 to +3.5
 
 ``clk`` drives nine ``BUFx12f`` inputs inside the block (the root of the
 register tree, one delay buffer and the heads of the seven chains that feed
@@ -387,8 +388,8 @@ synchronizer.
 
 The path from ``hresetn`` to ``ahb_readyout`` is combinational. With both
 budgets at 1,125 ps and 75 ps of uncertainty it has 175 ps inside the block,
-and the parent must time it as one path through the block. On clean-6 it
-meets that at SS with 9.6 ps to spare, through a hold delay cell on
+and the parent must time it as one path through the block. On clean-8 it
+meets that at SS with 13.1 ps to spare (12.4 ps on clean-6), through a hold delay cell on
 ``hresetn`` that hold repair put ahead of the port buffer.
 
 After power-up the core accepts no item until software has written ``BASE``,
@@ -403,7 +404,7 @@ Full scan uses ``SDFHx1``, stitched into eight chains by location. Chains 0
 to 6 run on ``clk`` and chain 7 on ``hclk``, and no chain mixes the clocks, so
 there is no lockup latch. ``SDFHx1`` has an inverted output alone, so every
 stage inverts, and a chain of odd length delivers its pattern inverted at
-``scan_out``. The lengths below are from flow/scan_chains.txt of clean-6,
+``scan_out``. The lengths below are from flow/scan_chains.txt of clean-6 (clean-8's is the same file),
 which also gives each chain's order from ``scan_in`` to ``scan_out``.
 ``make scan-sim`` shifted through all eight chains on the final netlist.
 
@@ -442,13 +443,13 @@ and with the zero minimum in shift their scan-enable pins missed hold by up to
 258.3 ps at SS. The ECO added links at the port until hold from ``scan_en`` in
 shift had 25 ps at both corners (``ECO_SCAN_ENABLE_MARGIN``), which took 20.
 On route-3-eco the pin drove 19 ``BUFx2`` in a row and then a ``BUFx6f``
-that drove the old loads; on clean-6 the row holds 18 ``BUFx2``. On route-3-eco sign-off then read, in shift, a hold slack from ``scan_en`` of +93.9
+that drove the old loads; on clean-6 and clean-8 the row holds 18 ``BUFx2``. On route-3-eco sign-off then read, in shift, a hold slack from ``scan_en`` of +93.9
 ps at SS, +57.0 ps at TT and +34.7 ps at FF
 (``counters.count_dropped[30]_reg``), and a setup slack of 4.44 ns at SS. The
 parent needs no delay of its own on ``scan_en``, and must only keep its changes
-within 3,000 ps of the edge in shift. On clean-6 the ECO's estimate of that
+within 3,000 ps of the edge in shift. On clean-8 the ECO's estimate of that
 hold went from -231.4 to +29.9 ps with 19 links, and sign-off's hold in shift
-is met at every corner (+3.0 ps at FF, on an internal path).
+is met at every corner (+3.2 ps at FF, on an internal path).
 
 Power
 -----
@@ -514,13 +515,17 @@ options). The same holds for any orientation other than R0.
 Open items
 ----------
 
-Clean-6 gave ``SIGNOFF OPEN``. Setup and hold are met at every corner in
-both modes (setup +9.6 ps at SS, hold +3.0 ps at FF), and every output and
-input meets its budget. One miss stands in signoff/pending with its figure:
+Clean-8 gave ``SIGNOFF FAIL`` on one class. Setup and hold are met at
+every corner in both modes (setup +10.1 ps at SS, hold +3.2 ps at FF), every
+output and input meets its budget, and no pin is over a slew, capacitance or
+fanout limit at any corner (worst slew 317.6 ps at FF against 320 ps). One
+miss stands in signoff/pending with its figure:
 
-* One clock pin inside the block,
-  ``clkbuf_leaf_13_output_stage.slots[1].gate.gated_clk/A``, has 320.4 ps
-  of slew at FF against the 320 ps limit. It lies on the branch net of an
-  output slot's clock gate and reaches no port, so the parent sees it only
-  through that slot's clock arrival, which the figures above include.
-* No other pin is over a slew, capacitance or fanout limit at any corner.
+* Two register clock pins inside the block have more than the clocks
+  check's 60 ps of slew at TT, worst ``capture.beat_coefficients[127]_reg/CLK``
+  at 68.6 ps. They hang on one leaf net of the beat registers and reach no
+  port. The slower edge is in the block's own timing, which is met, and in
+  the clock figures above.
+* Hold inside the block has 3.2 ps at FF. Only the block alone was timed;
+  time the parent flat, with the block's netlist and SPEF, to see that it
+  holds there too.

@@ -14,33 +14,29 @@ fabric clock holds the region settings, counters and overflow interrupt.
 
 ## Latest run
 
-Run clean-6 is `make signoff` on a clean clone of commit a0c1e02 with an
-empty build folder, at 14 threads a stage, finished in the same folder at
-commits a890e68, f63e8da and 8ec6db0, which changed the ECO route's loop
-and the threshold ECO alone. Each stage's record of its inputs showed which
-stages those commits reach: no stage before the threshold ECO (8_eco) was
-redone after 7_eco, and the ECO route's second attempt was run by hand, as
-the loop of a890e68 runs it (runs/Routing, section Clean-6). Its final
-verdict, at 8ec6db0, is `SIGNOFF OPEN`, with one item open on its pending
-row:
+Run clean-8 is `make signoff` on a clean clone of commit 3c39f23 with an
+empty build folder, at 14 threads a stage, from start to verdict in one
+make command: 2 h 45 min (6_final after 1 h 29 min; runs/Routing, section
+Clean-8). Its verdict is `SIGNOFF FAIL`, on one class:
 
-- electrical: one clock pin, `clkbuf_leaf_13_output_stage.slots[1].gate.gated_clk/A`,
-  at 320.4 ps of slew at FF against 320 ps, on a branch net that the routed
-  ECO's whole route made longer (315.8 ps at 6_final);
-- setup met at every corner in both modes (+9.6 ps at SS), hold met at
-  every corner in both modes (+3.0 ps at FF);
+- clocks, failed: two register clock pins over 60 ps of slew at TT, worst
+  `capture.beat_coefficients[127]_reg/CLK` at 68.6 ps, on a leaf net that
+  the routed ECO changed and its incremental route made slower (74.0 ps at
+  SS on the flow's own extraction, against 61.3 ps after clean-6's whole
+  route). It is on the pending list since that run;
+- electrical, passed: no pin over a slew, capacitance or fanout limit (the
+  clock pin that clean-6 left at 320.4 ps reads 317.6 ps at FF, since the
+  ECO's incremental route keeps the wires of untouched nets);
+- slack, passed: setup +10.1 ps at SS, hold +3.2 ps at FF, met at every
+  corner in both modes;
 - every other check passes, routing, the deck and LVS among them, and so
   does each project check.
 
-`signoff run signoff/plane_compressor.toml --release` on the same views gives
-`SIGNOFF FAIL` (28 passed; failed: electrical), the same single item, since
-the release bars allow nothing open; its record check passes on the figures
-that clean-6 wrote (runs/signoff.csv).
-
-**The design is not signed off.** The wr_ready path that missed on every
-earlier run now has its credit taken after the sum in the RTL (runs/wr_ready
-into the credit counter). A `make signoff` from an empty build folder at one
-commit with these stages takes about 3 h 45 min on this machine.
+**The design is not signed off.** Release 1.1 is not declared: it waits for
+a `make signoff` from an empty build folder at one commit that passes, or
+whose every miss stands on the pending list after three attempts at its
+cause. The clocks miss has had one attempt at this cause so far (a far pin's
+clock buffer beside the leaf driver, a trial on clean-8's 6_final; runs/Routing).
 
 ## Release 1.0
 
@@ -81,10 +77,10 @@ Commits after the release change the flow: detailed placement puts buffer
 trees by location on data nets of many loads (1831f22), the ECOs give far
 register clock pins a clock buffer of their own (28f46b1), a threshold ECO
 follows them (1e344a9), the credit counter takes `word_taken` after its sum
-and one routed ECO replaces two (a0c1e02). Runs clean-4, clean-5 and clean-6
+and one routed ECO replaces two (a0c1e02), the ECO routes in the router's
+incremental mode (a8554a1). Runs clean-4, clean-5, clean-6 and clean-8
 (Latest run) came after the release. No release has been declared since
-1.0: release 1.1 waits for a `make signoff` from an empty build folder at
-one commit.
+1.0.
 
 ## RTL freeze
 
@@ -105,38 +101,39 @@ report, a review or a failing test.
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the
 specification's uncertainty, hold at the fast corner too. Each row names the
-run and the commit that gave it. Run clean-6's figures are those of its
-whole sign-off run at commit 8ec6db0 (stages up to 7_eco built at a0c1e02
-from an empty build folder, runs/Routing, section Clean-6).
+run and the commit that gave it. Run clean-8's figures are those of its
+whole sign-off run, `make signoff` from an empty build folder at commit
+3c39f23 (runs/Routing, section Clean-8).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 937.2 ps | met at every corner in both modes: +9.6 ps at SS, +60.0 at TT, +85.8 at FF; -23.4 ps on the routed ECO (7_eco) and -52.6 ps at 6_final by the flow's own extraction | clean-6 (8ec6db0), whole sign-off run |
-| Fabric clock | 2.5 ns | met at every corner | clean-6, whole sign-off run |
-| Hold | 10 ps uncertainty, every corner | met at every corner in both modes: +3.0 ps at FF, +7.6 at TT, +13.0 at SS | clean-6, whole sign-off run |
-| Scan shift | 10 ns | setup and hold met in shift at every corner (+478.1 ps setup at SS) | clean-6, whole sign-off run |
-| Slew, capacitance, fanout | the kit's and the specification's limits | one pin over: `clkbuf_leaf_13_output_stage.slots[1].gate.gated_clk/A` at 320.4 ps of slew at FF against 320 ps (open, on its pending row); none over at SS or TT | clean-6, whole sign-off run |
-| Latency, accept to any completed word | at most 10 edges | 10 | bench, `FIGURE latency_cycles` (clean-6's sign-off run) |
-| Latency, accept to the state and tail write into the macros | at most 10 edges | 8 | `make macro-writes` (clean-6) |
-| Same-bin interval x lanes | at most 12 | 2.0 x 6 = 12 | bench, workload run (clean-6) |
+| Core clock | 937.2 ps | met at every corner in both modes: +10.1 ps at SS, +60.4 at TT, +86.2 at FF; -22.7 ps on the routed ECO (7_eco) and -52.6 ps at 6_final by the flow's own extraction | clean-8 (3c39f23), whole sign-off run |
+| Fabric clock | 2.5 ns | met at every corner | clean-8, whole sign-off run |
+| Hold | 10 ps uncertainty, every corner | met at every corner in both modes: +3.2 ps at FF, +8.0 at TT, +13.7 at SS | clean-8, whole sign-off run |
+| Scan shift | 10 ns | setup and hold met in shift at every corner (+475.6 ps setup at SS) | clean-8, whole sign-off run |
+| Slew, capacitance, fanout | the kit's and the specification's limits | none over at any corner; worst slew 317.6 ps at FF (`clkbuf_leaf_13_output_stage.slots[1].gate.gated_clk/A`) and 317.5 ps at SS (`place7479/A`) against 320 | clean-8, whole sign-off run |
+| Register clock slew | 60 ps at TT (clocks check) | two pins over: `capture.beat_coefficients[127]_reg/CLK` at 68.6 ps (open, on its pending row) | clean-8, whole sign-off run |
+| Latency, accept to any completed word | at most 10 edges | 10 | bench, `FIGURE latency_cycles` (clean-8's sign-off run) |
+| Latency, accept to the state and tail write into the macros | at most 10 edges | 8 | `make macro-writes` (clean-8) |
+| Same-bin interval x lanes | at most 12 | 2.0 x 6 = 12 | bench, workload run (clean-8) |
 | `LANES` | 6 planned, 4 to 6 accepted | 6 | bench, `FIGURE lanes` |
-| Cells | about 46,000 (92,000 in the limits) | 66,998 at synthesis; 73,609 standard cells and 13 macros in the final netlist | sign-off size check and final netlist, clean-6 |
-| Hold buffers | none set | 5,220 in the final netlist: 2,002 from the tree stage and 3,218 from the routed ECO (counted by instance in each stage's netlist) | clean-6, `make clock-report` |
-| SLVT share | at most 35% of cells | 0.84% (621 of 73,609) in the final netlist | clean-6, `make check-slvt` |
-| Power | 2.0 mW for each macro in the budget | 54.6 mW at TT on the bench's workload, 26.2 mW of it in the macros (estimate, typical-only macro view) | clean-6, whole sign-off run |
-| Macros | thirteen 256x64, no withdrawn shape | 13 `fakeram_256x64` and no withdrawn shape in the synthesized and final netlists, the placed, routed and final databases and the GDS | `make check-withdrawn`, `make check-withdrawn-layout` on clean-6's views |
+| Cells | about 46,000 (92,000 in the limits) | 66,998 at synthesis; 73,609 standard cells and 13 macros in the final netlist | sign-off size check and final netlist, clean-8 |
+| Hold buffers | none set | 5,220 in the final netlist: 2,002 from the tree stage and 3,218 from the routed ECO (counted by instance in clean-6's stage netlists; clean-8's stages up to the ECO's placement are bit for bit clean-6's) | clean-8, `make clock-report` |
+| SLVT share | at most 35% of cells | 0.78% (575 of 73,609) in the final netlist | clean-8, `make check-slvt` |
+| Power | 2.0 mW for each macro in the budget | 54.6 mW at TT on the bench's workload, 26.2 mW of it in the macros (estimate, typical-only macro view) | clean-8, whole sign-off run |
+| Macros | thirteen 256x64, no withdrawn shape | 13 `fakeram_256x64` and no withdrawn shape in the synthesized and final netlists, the placed, routed and final databases and the GDS | `make check-withdrawn`, `make check-withdrawn-layout` on clean-8's views |
 | Outline | 1.6:1 at 52% starting utilization | 232.7 x 145.5 um, 1.599:1, 52.0% | place-3 |
-| Line and branch coverage | 90% each | 100% of lines and branches | clean-6, whole sign-off run |
-| Mutants | 85% and 70% | 100% drawn, 100% in control | clean-6, whole sign-off run |
-| Scan chains | eight, shift through every one | all eight shift on the final netlist | `make scan-sim` on clean-6's 8_eco.v |
-| Control outputs after reset | never unknown | known on the synthesized and final netlists | `make xprop-sim` on clean-6's views |
-| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | `make check-floorplan` (clean-6) |
-| Equivalence, RTL match, structure, crossings, gate simulation | pass | pass on the final netlist | clean-6, whole sign-off run |
-| Static IR drop | 3% per rail at 2.0 mW a macro | 1.66% (11.6 mV) at 54.6 mW | clean-6, whole sign-off run |
-| Clock port registers | within the clocks check's bar of the mean | clk within 20.9 ps of the mean at SS, hclk within 3.9 ps; no register clock pin over 60 ps of slew at TT (55.3 ps at most) | clean-6, sign-off's clocks check and `make clock-report` |
-| Macro clock lead | about 50 ps (finding 5) | 47.6 to 57.9 ps at FF (85.6 to 109.0 at SS) | clean-6, `make clock-report` |
-| Router markers | none | none: the final layout passes the routing check | clean-6 |
-| DRC, LVS, antennas | clean | DRC passes (the deck on 72 of 360 windows; 49,215 markers in 17 rules that stock blocks break too are not judged), LVS passes (metal traced to the cells' pins; the kit has no LVS deck), antennas not applicable (no antenna rules in the kit) | clean-6, whole sign-off run |
+| Line and branch coverage | 90% each | 100% of lines and branches | clean-8, whole sign-off run |
+| Mutants | 85% and 70% | 100% drawn, 100% in control | clean-8, whole sign-off run |
+| Scan chains | eight, shift through every one | all eight shift on the final netlist | `make scan-sim` on clean-8's 8_eco.v |
+| Control outputs after reset | never unknown | known on the synthesized and final netlists | `make xprop-sim` on clean-8's views |
+| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | `make check-floorplan` (clean-8) |
+| Equivalence, RTL match, structure, crossings, gate simulation | pass | pass on the final netlist | clean-8, whole sign-off run |
+| Static IR drop | 3% per rail at 2.0 mW a macro | 1.66% (11.6 mV) on VSS, 1.30% on VDD, at 54.6 mW | clean-8, whole sign-off run |
+| Clock port registers | within the clocks check's bar of the mean | clk within 21.1 ps of the mean at SS, hclk within 3.7 ps | clean-8, sign-off's clocks check and `make clock-report` |
+| Macro clock lead | about 50 ps (finding 5) | 47.5 to 58.0 ps at FF (85.7 to 109.3 at SS) | clean-8, `make clock-report` |
+| Router markers | none | none: the final layout passes the routing check | clean-8 |
+| DRC, LVS, antennas | clean | DRC passes (the deck on 72 of 360 windows; 49,438 markers in 17 rules that stock blocks break too are not judged), LVS passes (metal traced to the cells' pins; the kit has no LVS deck), antennas not applicable (no antenna rules in the kit) | clean-8, whole sign-off run |
 
 The macro's Liberty is the kit's typical-only placeholder view, so every
 figure that rests on it is an estimate.
@@ -147,48 +144,43 @@ this single level, which has no partition.
 
 ## What is closed and what is open
 
-Closed on clean-6: setup and hold at every corner in both modes, routing
-with no marker, fill, the GDS, the deck and LVS, the clocks check, static IR
-drop and power, equivalence and gate simulation, the bench, coverage and
-mutants, and every project check (scan shift and reset simulations on the
-final netlist, withdrawn shapes on every view including the GDS, SLVT share,
-feed points, floorplan and utilization, clock report, write latency into the
-macros, and the bad case of each). The clock rule's minimum width with
-double spacing is a correction of the plan, written in the Plan's section on
-the clock rule.
+Closed on clean-8: setup and hold at every corner in both modes, slew,
+capacitance and fanout at every pin, routing with no marker, fill, the GDS,
+the deck and LVS, static IR drop and power, equivalence and gate simulation,
+the bench, coverage and mutants, and every project check (scan shift and
+reset simulations on the final netlist, withdrawn shapes on every view
+including the GDS, SLVT share, feed points, floorplan and utilization, clock
+report, write latency into the macros, and the bad case of each). A `make
+signoff` from an empty build folder at one commit ran in 2 h 45 min. The
+clock rule's minimum width with double spacing is a correction of the plan,
+written in the Plan's section on the clock rule.
 
 Open, with the best figures:
 
-- Slew at FF: one clock pin, `clkbuf_leaf_13_output_stage.slots[1].gate.gated_clk/A`,
-  at 320.4 ps against 320 ps in both modes. It read 315.8 ps at 6_final;
-  the routed ECO routes every net again and made that branch net longer,
-  after its slew rounds had judged it on 6_final's wires at the slow corner
-  alone. The threshold ECO's SLVT twin of the net's driver took it from
-  322.2 to 320.4 ps; swaps further up moved nothing. A trial of the routed
-  ECO's slew rounds at both corners to 304 ps, on clean-6's 6_final, sized
-  the branch driver to its largest size and still left the slot's three
-  leaf pins at 304.4 to 309.6 ps at FF, so it was not kept. Next: a clock
-  buffer near those leaves, as the clock round gives far register pins.
-- No `make signoff` has run from an empty build folder at one commit with
-  the present flow: clean-6 began at a0c1e02 and finished its ECO stages at
-  three later commits, and its ECO route's second attempt was run by hand.
-  Release 1.1 waits for that run.
-- Hold buffers: 5,220 in clean-6's final netlist against 2,903 in clean-4's:
-  2,002 from the tree stage and 3,218 from the routed ECO, which started
+- Register clock slew at TT: two pins over 60 ps on clean-8, worst
+  `capture.beat_coefficients[127]_reg/CLK` at 68.6 ps. The routed ECO's
+  clock round gave a far pin of that leaf net
+  (`capture.beat_coefficients[191]_reg`, 61 um from the leaf driver) a
+  buffer of its own beside it, fed from the leaf net, which so kept its full
+  span; the ECO's incremental route then routed that changed net around the
+  kept wiring with 139 vias (83 in clean-6's whole route), and its far pins
+  read 74.0 and 70.2 ps at SS on the flow's own extraction (61.3 and 58.8
+  after clean-6's whole route). Next: the far pin's buffer beside the leaf
+  driver, so that the leaf net no longer reaches out (trial in runs/Routing).
+- Release 1.1: not declared, for the miss above (Latest run).
+- Slew margin: the worst pins read 317.6 ps at FF and 317.5 ps at SS against
+  320 ps, 2.4 and 2.5 ps under the limit.
+- Hold buffers: 5,220 in the final netlist against 2,903 in clean-4's:
+  2,002 from the tree stage and 3,218 from the routed ECO, which starts
   from hold -69.3 ps at FF and repairs to a 12 ps margin (runs/Routing,
   Hold buffers by stage). The branch clock nets of some output slots run on
   M3 and M4 instead of M5 and M6, which makes their capture clocks late; why
   the global router puts them there was not read.
-- The ECO route's incremental mode: its DRT-1231 stop on clean-3 came from a
-  kept wire that ends off the track grid inside a pin, on a gcell line of
-  the third pass (runs/Routing); the fix that follows, unwiring such nets
-  first, has not run. Retries after a whole route use the incremental mode
-  and passed on clean-6.
-- The macro clock lead is tuned at the fast corner (47.6 to 57.9 ps against
-  about 50) and comes out at 85.6 to 109.0 ps at the slow one (Plan,
+- The macro clock lead is tuned at the fast corner (47.5 to 58.0 ps against
+  about 50) and comes out at 85.7 to 109.3 ps at the slow one (Plan,
   Corrections to the plan).
 - 96 `hclk` port registers (the counter copies that `ahb_rdata` reads) sit
-  behind a clock gate against the plan; they are within 3.9 ps of the mean
+  behind a clock gate against the plan; they are within 3.7 ps of the mean
   (Design review, open points).
 - The specification's limits give the scan ports a budget in shift alone. The
   project adds its own func budget of half the chain clock's period.
