@@ -10,7 +10,7 @@ parameter buffer. Its per-bin state, tails and word counts sit in thirteen
 256x128 shapes with every latency kept. An AHB-Lite slave on the 400 MHz
 fabric clock holds the region settings, counters and overflow interrupt.
 
-![Clock wires, cells and macros of run clean-6's final layout (8_eco, commit 8ec6db0)](runs/plane_compressor_final_layout.png)
+![Clock wires, cells and macros of run clean-8's final layout (8_eco, commit 3c39f23)](runs/plane_compressor_final_layout.png)
 
 ## Latest run
 
@@ -336,14 +336,15 @@ model at SS, TT and FF (each written in a session of its own), the SPEF, the
 SDC of both modes, the timing reports of each mode and corner and the static
 IR drop report with its voltage map, with a README that says what each view
 rests on. `make handoff-check` holds the abstract to the pin order and is seen
-to fail on a LEF with two pins swapped; on clean-6's views it passed, and
+to fail on a LEF with two pins swapped; on clean-8's views it passed, and
 each of its six bad cases (two pins swapped, a pin missing, an obstruction
 on M8, power pins on M9 alone, a SPEF missing a net, a power table missing
 an instance) failed as it should. `make handoff` built every view from
-clean-6's final database in 573 s: its own timing read setup +9.6 ps at
-func SS and hold +3.0 ps at FF in both modes, as sign-off did, and its own
-static drop 1.25% on VDD and 1.53% on VSS, against sign-off's 1.30% and
-1.66%. The Integration notes
+clean-8's final database (3c39f23) in about 8 minutes: its own timing read
+setup +10.1 ps at func SS and hold +3.2 ps at FF in both modes, as sign-off
+did, and its own static drop 1.25% on VDD and 1.53% on VSS, against
+sign-off's 1.30% and 1.66%. `signoff run --release` was not run on
+clean-8's views, since its verdict already fails. The Integration notes
 (doc/integration.rst) say what the parent must do with each view, and the
 rebank note (doc/rebank.rst) carries the proof that no withdrawn macro shape
 is left in any view.
