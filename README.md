@@ -340,7 +340,7 @@ to fail on a LEF with two pins swapped; on clean-8's views it passed, and
 each of its six bad cases (two pins swapped, a pin missing, an obstruction
 on M8, power pins on M9 alone, a SPEF missing a net, a power table missing
 an instance) failed as it should. `make handoff` built every view from
-clean-8's final database (3c39f23), it and `make handoff-check` in 524 s: its own timing read
+clean-8's final database (3c39f23); with `make handoff-check` it took 524 s. Its own timing read
 setup +10.1 ps at func SS and hold +3.2 ps at FF in both modes, as sign-off
 did, and its own static drop 1.25% on VDD and 1.53% on VSS, against
 sign-off's 1.30% and 1.66%. `signoff run --release` was not run on
