@@ -320,9 +320,17 @@ stage records showed, and ended at 8ec6db0 with status 0 and `SIGNOFF OPEN`
 section Clean-6.
 
 Run clean-7 is `make signoff` on a clean clone of commit 873d610 with an
-empty build folder, started at 12:47, whose flow is clean-6's as it ended.
-It had not finished when these records were written; its stage records let
-the same folder finish it at the same commit.
+empty build folder, whose flow is clean-6's as it ended. It repeated
+clean-6 bit for bit up to 6_final and was stopped in the routed ECO when its
+session ended; it was not finished, since the ECO's route changed.
+
+Run clean-8 is `make signoff` on a clean clone of commit 3c39f23 with an
+empty build folder, one make command from start to verdict: 9,889 s, status
+2, since the sign-off run failed on clocks; every project check passed
+(Latest run; runs/Routing, section Clean-8). Its stages up to the ECO's
+placement are bit for bit clean-6's, and its routed ECO routes in the
+router's incremental mode (1,906 s, no marker), where clean-6's took a
+whole route of 3,665 s and a second attempt of 1,538 s.
 
 ## Hand-off
 
