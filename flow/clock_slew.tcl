@@ -13,8 +13,13 @@
 # nearest leaf buffer of its net when the net drives one within
 # ECO_CLOCK_REACH um. Otherwise a pin more than ECO_CLOCK_REACH um from its
 # driver, or one whose driver has no larger size, gets a buffer of its own
-# (ECO_CLOCK_BUFFER) beside it, fed from its net; else the driver takes the
-# next larger size. Up to ECO_CLOCK_ROUNDS rounds; the hold repair after it takes up what this moves.
+# (ECO_CLOCK_BUFFER) beside the net's driver, fed from its net, so that the
+# leaf net no longer reaches out to the far pin; else the driver takes the
+# next larger size. On clean-8 the buffer for capture.beat_coefficients[191]
+# stood beside that pin, 61 um from the leaf driver, and the leaf net that
+# fed it kept its full span: routed again in the router's incremental mode,
+# two other pins of the net read 68.6 ps at typical (74.0 ps at the slow
+# corner; clean-6's whole route of the same ECO gave 61.3 ps there). Up to ECO_CLOCK_ROUNDS rounds; the hold repair after it takes up what this moves.
 # Needs $block. next_size gives a master's next larger size in its own family
 # and threshold, or nothing; the first ECO's slew sizing uses it too.
 
@@ -128,12 +133,12 @@ proc clock_slew_rounds {tag} {
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $leaf_net
       $iterm connect $leaf_net
-      $buffer setLocation $x $y
+      $buffer setLocation $dx $dy
       $buffer setPlacementStatus PLACED
       $buffer setDoNotTouch 1
       incr buffered
       incr changed
-      puts [format "%s: %s at %.1f ps, %.1f um from %s (%s), gets the buffer %s" $tag $pin_name $slew \
+      puts [format "%s: %s at %.1f ps, %.1f um from %s (%s), gets the buffer %s beside that driver" $tag $pin_name $slew \
         [expr {$span / double($units)}] [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] $name]
     }
     dict for {name entry} $drivers {
