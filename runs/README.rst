@@ -520,3 +520,13 @@ page named in the last column.
      - routing, drc, lvs pass
      - 10,363 (sign-off)
      - Routing, clean-8
+   * - eco-clock-1
+     - 628795d (trial, stages to 6_final of clean-8)
+     - routed ECO with a far pin's clock buffer beside its leaf driver, and threshold ECO: 0 markers; worst register clock pin 50.7 ps at SS (clean-8: 74.0)
+     - +10.3
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0 markers
+     - not read
+     - Routing, eco-clock-1

@@ -35,8 +35,12 @@ Clean-8). Its verdict is `SIGNOFF FAIL`, on one class:
 **The design is not signed off.** Release 1.1 is not declared: it waits for
 a `make signoff` from an empty build folder at one commit that passes, or
 whose every miss stands on the pending list after three attempts at its
-cause. The clocks miss has had one attempt at this cause so far (a far pin's
-clock buffer beside the leaf driver, a trial on clean-8's 6_final; runs/Routing).
+cause. Commit 628795d fixes the clocks miss at its cause: the clock
+round's buffer for a far pin stands beside the leaf driver. Its trial
+eco-clock-1, the routed and threshold ECOs on clean-8's 6_final, passed
+sign-off's clocks, electrical and slack checks (worst register clock pin
+45.4 ps at TT, setup +10.3 ps at SS, hold +3.3 ps at FF; runs/Routing). A
+`make signoff` from an empty build folder at that commit has not run.
 
 ## Release 1.0
 
@@ -165,9 +169,13 @@ Open, with the best figures:
   span; the ECO's incremental route then routed that changed net around the
   kept wiring with 139 vias (83 in clean-6's whole route), and its far pins
   read 74.0 and 70.2 ps at SS on the flow's own extraction (61.3 and 58.8
-  after clean-6's whole route). Next: the far pin's buffer beside the leaf
-  driver, so that the leaf net no longer reaches out (trial in runs/Routing).
-- Release 1.1: not declared, for the miss above (Latest run).
+  after clean-6's whole route). Fixed at 628795d (the far pin's buffer
+  beside the leaf driver; trial eco-clock-1 passed sign-off's clocks check
+  at 45.4 ps), not yet through a run from an empty build folder.
+- Release 1.1: not declared, for the miss above (Latest run). It needs a
+  `make signoff` from an empty build folder at 628795d or later (about
+  2 h 45 min), then `make handoff`, `make handoff-check` and `signoff run
+  --release` on its views.
 - Slew margin: the worst pins read 317.6 ps at FF and 317.5 ps at SS against
   320 ps, 2.4 and 2.5 ps under the limit.
 - Hold buffers: 5,220 in the final netlist against 2,903 in clean-4's:
