@@ -482,7 +482,7 @@ page named in the last column.
      - Routing, clean-6
    * - clean-7
      - 873d610 (empty build folder)
-     - make signoff with clean-6's final flow: bit for bit clean-6's up to 6_final; stopped in the routed ECO when its session ended, not finished
+     - make signoff with clean-6's final flow: bit for bit clean-6's up to 6_final; stopped in the routed ECO, not finished
      - -52.6 (6_final)
      - -184.8
      - -69.3 (FF)

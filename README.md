@@ -329,8 +329,8 @@ section Clean-6.
 
 Run clean-7 is `make signoff` on a clean clone of commit 873d610 with an
 empty build folder, whose flow is clean-6's as it ended. It repeated
-clean-6 bit for bit up to 6_final and was stopped in the routed ECO when its
-session ended; it was not finished, since the ECO's route changed.
+clean-6 bit for bit up to 6_final and was stopped in the routed ECO; it was not finished, since the ECO's route
+changed.
 
 Run clean-8 is `make signoff` on a clean clone of commit 3c39f23 with an
 empty build folder, one make command from start to verdict: 9,889 s, status
