@@ -530,3 +530,13 @@ page named in the last column.
      - 0 markers
      - not read
      - Routing, eco-clock-1
+   * - grt-clock-1
+     - 681d26f (trial, own session on clean-8's 4_cts.odb)
+     - the global route's steps at one thread, clock guides by layer after the first and the incremental route (equal to clean-8's on all 1,215 clock nets): 34 non-leaf clock nets with 1,713 um of guide on M2 to M4 after the first route
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - Clock tree, branch nets leave M5 and M6

@@ -541,14 +541,78 @@ capture clocks did:
 - The tree stage estimates every clock wire on M5, so its hold repair could
   not see the longer branch delays.
 
-Not read: why the global router took these clock nets down to M3 and M4 in
-the trial (the likely candidate is the 20 mm of extra chain wire, which
-changes the congestion that the router balances; its extra iterations ran to
-27 of 30 against 21), how the added delay splits between resistance, vias
-and topology, and the trial's setup loss. The same pattern stands on
-clean-6 (below in runs/Routing, Hold buffers by stage): the slot-1 branch
-net there has 87 um of M4 and 130.4 ps from branch to leaf at FF, read on
-one path.
+Not read: how the added delay splits between resistance, vias and topology,
+and the trial's setup loss. The same pattern stands on clean-6 (below in
+runs/Routing, Hold buffers by stage): the slot-1 branch net there has 87 um
+of M4 and 130.4 ps from branch to leaf at FF, read on one path. Why the
+global router puts these nets on M3 and M4 is read in the next section.
+
+Why branch clock nets leave M5 and M6 in the global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial grt-clock-1: an own OpenROAD session at one thread ran the steps of
+``flow/global_route.tcl`` on clean-8's ``4_cts.odb`` (pin access, global
+route, repair, incremental route) and wrote every clock net's guides by layer
+after the first route and after the incremental one. Its final guides equal
+clean-8's ``5_1_grt.odb`` on all 1,215 clock nets. A non-leaf clock net here
+is one whose loads are all buffers (326 nets); guide length on M2 to M4
+beyond one gcell a pin (the stacks down to the pins) counts as routed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - After the first route
+     - After repair and incremental route
+   * - Non-leaf clock nets with such guides on M2 to M4
+     - 34
+     - 34
+   * - Their guide length on M2 to M4
+     - 1,713 um
+     - 2,295 um
+   * - Of which on output-slot clock nets
+     - 1,338 um (20 nets)
+     - 1,753 um (19 nets)
+   * - Non-leaf clock guides on M5 to M7
+     - 16,196 um
+     - 18,138 um
+
+So the layer change is made by the first route itself; the repair and its
+incremental route add to it. The flow sets ``set_routing_layers -clock
+M5-M6``, and the range does reach the non-leaf clock nets: 292 of the 326
+keep to M5 and M6 beyond their pin stacks.
+
+The cause is in the layer assignment of OpenROAD's global router, as its
+public source has it (``FastRouteCore::assignEdge``; the source of the
+installed 26Q2 build is not on this machine, so the match is by behavior):
+for each gcell edge of a net's two-dimensional route, it looks for a layer in
+the net's range with at least as many free tracks as the net's cost on that
+layer. The clock nets carry the tree's non-default rule (double spacing),
+which costs two tracks. Where no layer in the range has them, and the design
+has no two-dimensional overflow, the edge goes to the nearest layer below the
+range that has room (M4, then M3), and the net's lowest layer is lowered to
+it for the rest of its assignment and for the three-dimensional maze route
+that follows. One full edge on M5 and M6 thus opens M3 and M4 to the whole
+net, and the cost of vias then keeps long runs there.
+
+The congestion map that the global route left in ``5_1_grt.odb`` (gcell
+capacity and usage by layer) agrees: under the M3 and M4 guides of
+``clknet_1_1_0_output_stage.slots[1].gate.gated_clk`` (206 gcells), M5
+has at least two free tracks everywhere and M6 in all but 2, and under
+``clknet_0_capture.beat_clk`` (139 gcells) M5 everywhere; so the nets do
+not run on M4 for want of room along most of their length. Over a sample of
+a ninth of the die, 6.4% of the gcells on M5 and 11.8% on M6 have fewer than
+two free tracks. That map is taken after the incremental route, not at the
+moment of assignment, so it shows where room was left, not where the
+assignment met a full edge.
+
+Candidate fixes, none built or run yet: route the non-leaf clock nets before
+the signal nets (this router has no option for it, so by a first
+``global_route`` with the signal nets held back), or reserve tracks on M5
+and M6 in the output stage's area for them, or take the non-default rule off
+branch nets so that they cost one track. Each changes the global route and
+every stage after it, so it needs its own run from the tree stage on.
 
 Checks seen to fail
 -------------------

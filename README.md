@@ -182,8 +182,12 @@ Open, with the best figures:
   2,002 from the tree stage and 3,218 from the routed ECO, which starts
   from hold -69.3 ps at FF and repairs to a 12 ps margin (runs/Routing,
   Hold buffers by stage). The branch clock nets of some output slots run on
-  M3 and M4 instead of M5 and M6, which makes their capture clocks late; why
-  the global router puts them there was not read.
+  M3 and M4 instead of M5 and M6, which makes their capture clocks late.
+  The global router's layer assignment lowers a clock net's bottom layer to
+  M4 or M3 for the whole net wherever one gcell edge on M5 and M6 lacks the
+  two tracks that the tree's double spacing costs (trial grt-clock-1 on
+  clean-8's tree stage: 34 of 326 non-leaf clock nets, 1,713 um on M2 to M4
+  after the first route; runs/Clock tree). No fix is built yet.
 - The macro clock lead is tuned at the fast corner (47.5 to 58.0 ps against
   about 50) and comes out at 85.7 to 109.3 ps at the slow one (Plan,
   Corrections to the plan).
