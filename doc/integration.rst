@@ -8,13 +8,13 @@ slave, interrupt and scan ports are on the north edge. This page tells you
 what the parent must provide and what it can rely on. The ports, registers and
 resets are specified in the Interface page.
 
-The clock, power and open-item figures on this page come from run clean-8
-(``make signoff`` from an empty build folder at commit 3c39f23), whose final
-views are the threshold ECO's (8_eco) and from which ``make handoff`` built
-the views. The other figures come from run
-route-3-eco where it is named; it has the same outline, pins, constraints
-and scan chains. Neither run is signed off. The misses that reach the parent
-are listed under Open items at the end.
+The clock, power and open-item figures on this page come from run clean-9
+(``make signoff`` from an empty build folder at commit 681d26f, release 1.1),
+whose final views are the threshold ECO's (8_eco) and from which ``make
+handoff`` built the views. Its verdict is ``SIGNOFF PASS``. The other figures
+come from run route-3-eco where it is named; it has the same outline, pins,
+constraints and scan chains, and is not signed off. What the parent should
+still know is listed under Open items at the end.
 
 Hand-off views
 --------------
@@ -302,7 +302,7 @@ The port budgets count from the mean of the block's register arrivals, so
 the parent must balance its clock to that insertion delay. Its own registers
 on the links must see the clock edge at the same time as the block's
 registers. Sign-off takes the mean midway between the early and the late
-arrival, and set the budgets of clean-8 against these figures:
+arrival, and set the budgets of clean-9 against these figures:
 
 .. list-table::
    :header-rows: 1
@@ -313,9 +313,9 @@ arrival, and set the budgets of clean-8 against these figures:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 368.2
+     - 368.1
      - 277.0
-     - 226.9
+     - 226.8
    * - ``hclk``
      - 136.9
      - 101.0
@@ -324,7 +324,7 @@ arrival, and set the budgets of clean-8 against these figures:
 Balance to these figures when you time the parent against the block's Liberty.
 A flat timing run with the block's netlist and SPEF finds the same arrivals by
 itself. The spread around the mean comes from ``make clock-report`` on
-clean-8's 8_eco.odb, late at SS and early at FF with the 5% derates. The port
+clean-9's 8_eco.odb, late at SS and early at FF with the 5% derates. The port
 registers, which the budgets reach, lie close to the mean:
 
 .. list-table::
@@ -345,12 +345,12 @@ registers, which the budgets reach, lie close to the mean:
      - FF
      - 208.8
      - 178.4 to 286.3
-     - -13.2 to +10.7
+     - -13.2 to +10.8
    * - ``hclk``
      - SS
      - 149.3
      - 145.7 to 153.8
-     - -3.7 to +1.4 (170 registers)
+     - -3.6 to +1.4 (170 registers)
    * - ``hclk``
      - FF
      - 74.4
@@ -388,7 +388,7 @@ synchronizer.
 
 The path from ``hresetn`` to ``ahb_readyout`` is combinational. With both
 budgets at 1,125 ps and 75 ps of uncertainty it has 175 ps inside the block,
-and the parent must time it as one path through the block. On clean-8 it
+and the parent must time it as one path through the block. On clean-9 it
 meets that at SS with 13.1 ps to spare (12.4 ps on clean-6), through a hold delay cell on
 ``hresetn`` that hold repair put ahead of the port buffer.
 
@@ -404,7 +404,7 @@ Full scan uses ``SDFHx1``, stitched into eight chains by location. Chains 0
 to 6 run on ``clk`` and chain 7 on ``hclk``, and no chain mixes the clocks, so
 there is no lockup latch. ``SDFHx1`` has an inverted output alone, so every
 stage inverts, and a chain of odd length delivers its pattern inverted at
-``scan_out``. The lengths below are from flow/scan_chains.txt of clean-6 (clean-8's is the same file),
+``scan_out``. The lengths below are from flow/scan_chains.txt of clean-6 (clean-8's and clean-9's are the same file),
 which also gives each chain's order from ``scan_in`` to ``scan_out``.
 ``make scan-sim`` shifted through all eight chains on the final netlist.
 
@@ -447,9 +447,9 @@ that drove the old loads; on clean-6 and clean-8 the row holds 18 ``BUFx2``. On 
 ps at SS, +57.0 ps at TT and +34.7 ps at FF
 (``counters.count_dropped[30]_reg``), and a setup slack of 4.44 ns at SS. The
 parent needs no delay of its own on ``scan_en``, and must only keep its changes
-within 3,000 ps of the edge in shift. On clean-8 the ECO's estimate of that
+within 3,000 ps of the edge in shift. On clean-9 the ECO's estimate of that
 hold went from -231.4 to +29.9 ps with 19 links, and sign-off's hold in shift
-is met at every corner (+3.2 ps at FF, on an internal path).
+is met at every corner (+3.3 ps at FF, on an internal path).
 
 Power
 -----
@@ -515,17 +515,15 @@ options). The same holds for any orientation other than R0.
 Open items
 ----------
 
-Clean-8 gave ``SIGNOFF FAIL`` on one class. Setup and hold are met at
-every corner in both modes (setup +10.1 ps at SS, hold +3.2 ps at FF), every
-output and input meets its budget, and no pin is over a slew, capacitance or
-fanout limit at any corner (worst slew 317.6 ps at FF against 320 ps). One
-miss stands in signoff/pending with its figure:
+Clean-9 gave ``SIGNOFF PASS``, and the pending list holds no row. Setup and
+hold are met at every corner in both modes (setup +10.3 ps at SS, hold
++3.3 ps at FF), every output and input meets its budget, no pin is over a
+slew, capacitance or fanout limit at any corner (worst slew 317.6 ps at FF
+against 320 ps), and every register clock pin is within the clocks check's
+60 ps of slew at TT (worst 45.4 ps). What the parent should still know:
 
-* Two register clock pins inside the block have more than the clocks
-  check's 60 ps of slew at TT, worst ``capture.beat_coefficients[127]_reg/CLK``
-  at 68.6 ps. They hang on one leaf net of the beat registers and reach no
-  port. The slower edge is in the block's own timing, which is met, and in
-  the clock figures above.
-* Hold inside the block has 3.2 ps at FF. Only the block alone was timed;
+* Hold inside the block has 3.3 ps at FF. Only the block alone was timed;
   time the parent flat, with the block's netlist and SPEF, to see that it
   holds there too.
+* The worst slew pins have 2.4 ps (FF) and 2.6 ps (SS) under the 320 ps
+  limit, inside the block; none is on a port.

@@ -156,21 +156,21 @@ Every latency of the plan is kept, because nothing in the schedule moved:
    * - ``latency_cycles``
      - at most 10
      - 10
-     - clean-8, whole sign-off run
+     - clean-9, whole sign-off run
    * - ``same_bin_interval_cycles``
      - 2
      - 2.0 with 6 lanes
-     - clean-8, whole sign-off run
+     - clean-9, whole sign-off run
 
 RTL assertions check that each group's write lands at its edge and that no
 macro is read and written in one cycle. Setup and hold are met at every
-corner on clean-8's final layout (+10.1 ps at SS, +3.2 ps of hold at FF).
+corner on clean-9's final layout (+10.3 ps at SS, +3.3 ps of hold at FF).
 
 Cost against the plan
 ---------------------
 
 The plan takes the thirteen macros at 9,129 um2 and 26 mW (Plan, sections
-Floorplan and Power). The table compares run clean-8 with what the
+Floorplan and Power). The table compares run clean-9 with what the
 withdrawn shapes would have needed, from their LEF outlines and pins.
 
 .. list-table::
@@ -224,14 +224,14 @@ placeholder views give every shape the same 1.345 pJ an edge and 128.9 uW of
 leakage, so they cannot rank the shapes, and this note gives no power for the
 withdrawn ones. The same bits are read and written each cycle either way, so a
 difference would lie in the decoders, control and clock of the extra macros.
-Of the 54.6 mW of clean-8, 26.2 mW is in the macros: 2.0 mW for each of
+Of the 54.6 mW of clean-9, 26.2 mW is in the macros: 2.0 mW for each of
 the thirteen and about 0.2 mW of switching on their output nets. The figure
 rests on the typical-only view and is an estimate.
 
 Static IR drop
 --------------
 
-Run clean-8 gives a static drop of 1.66% (11.6 mV, VSS) at 54.6 mW, against
+Run clean-9 gives a static drop of 1.66% (11.6 mV, VSS) at 54.6 mW, against
 the specification's 3% on each rail. The figure assumes the following:
 
 * Each macro draws the specification's 2.0 mW (``macro_mw`` in the limits),
@@ -277,7 +277,7 @@ the placed, routed and final databases, the final netlist and the final GDS.
 Both first run the bad inputs below with ``--expect-reject`` and fail if any
 of them passes.
 
-On the views of run clean-8 (commit 3c39f23), ``make check-withdrawn`` and
+On the views of run clean-9 (commit 681d26f), ``make check-withdrawn`` and
 ``make check-withdrawn-layout`` of ``make signoff`` found the thirteen
 macros and no withdrawn shape in every view:
 
@@ -303,7 +303,7 @@ macros and no withdrawn shape in every view:
      - ``fakeram_256x64 x13``, no withdrawn shape
    * - Final database
      - ``8_eco.odb``
-     - 182,359
+     - 182,357
      - ``fakeram_256x64 x13``, no withdrawn shape
    * - Final netlist
      - ``8_eco.v``
@@ -311,7 +311,7 @@ macros and no withdrawn shape in every view:
      - ``fakeram_256x64 x13``, no withdrawn shape
    * - GDS
      - ``8_eco.gds``
-     - 1,177,177
+     - 1,177,195
      - 154 cells, top ``plane_compressor``, ``fakeram_256x64 x13``, no
        withdrawn shape
 
@@ -320,7 +320,7 @@ includes vias. The lines printed on the final GDS::
 
    check_withdrawn: reading build/flow/8_eco.gds
      154 cells, top plane_compressor
-     1177177 instances, usable macros: fakeram_256x64 x13
+     1177195 instances, usable macros: fakeram_256x64 x13
      no withdrawn shape
    check_withdrawn: PASS
 

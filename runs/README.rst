@@ -540,3 +540,13 @@ page named in the last column.
      - not run
      - not read
      - Clock tree, branch nets leave M5 and M6
+   * - clean-9
+     - 681d26f (empty build folder)
+     - make signoff from empty in 2 h 37 min: stages bit for bit clean-8's to 6_final and eco-clock-1's after; routed ECO in the incremental mode (1,838 s, 0 markers), threshold ECO; SIGNOFF PASS, 28 classes pass, every project check passes; release 1.1
+     - +10.3
+     - 0
+     - +3.3 (FF)
+     - 0
+     - routing, drc, lvs pass
+     - 10,363 (sign-off)
+     - Routing, clean-9

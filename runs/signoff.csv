@@ -11,12 +11,12 @@ plane_compressor,core_area_um2,33870.7
 plane_compressor,die_area_um2,34692.4
 plane_compressor,excepted_endpoints,624
 plane_compressor,exceptions,29
-plane_compressor,hold_slack_ns,0.003151
+plane_compressor,hold_slack_ns,0.003281
 plane_compressor,max_delays_ns,0.937
 plane_compressor,period_ns,0.9372
-plane_compressor,power_mw,54.6458
+plane_compressor,power_mw,54.6463
 plane_compressor,same_bin_lane_cycles_per_item,12
-plane_compressor,setup_slack_ns,0.010134
+plane_compressor,setup_slack_ns,0.010296
 plane_compressor,synth_cells,66998
 plane_compressor,timed_endpoints,58125
-plane_compressor,wire_length_um,684141
+plane_compressor,wire_length_um,684174

@@ -10,37 +10,43 @@ parameter buffer. Its per-bin state, tails and word counts sit in thirteen
 256x128 shapes with every latency kept. An AHB-Lite slave on the 400 MHz
 fabric clock holds the region settings, counters and overflow interrupt.
 
-![Clock wires, cells and macros of run clean-8's final layout (8_eco, commit 3c39f23)](runs/plane_compressor_final_layout.png)
+![Clock wires, cells and macros of run clean-9's final layout (8_eco, commit 681d26f, release 1.1)](runs/plane_compressor_final_layout.png)
 
-## Latest run
+## Release 1.1
 
-Run clean-8 is `make signoff` on a clean clone of commit 3c39f23 with an
-empty build folder, at 14 threads a stage, from start to verdict in one
-make command: 2 h 45 min (6_final after 1 h 29 min; runs/Routing, section
-Clean-8). Its verdict is `SIGNOFF FAIL`, on one class:
+Release 1.1 is commit 681d26f (tag `v1.1`). Its run, clean-9, is `make
+signoff` on a clean clone of that commit with an empty build folder, at 14
+threads a stage, from start to verdict in one make command: 2 h 37 min
+(6_final after 1 h 21 min; runs/Routing, section Clean-9). Its verdict is
+**`SIGNOFF PASS`**: 28 classes pass (frozen, antenna, rebuilt, levels,
+faults and record are not applicable), the pending list (signoff/pending)
+holds no row, and every project check passes (`build/signoff_summary.txt`).
 
-- clocks, failed: two register clock pins over 60 ps of slew at TT, worst
-  `capture.beat_coefficients[127]_reg/CLK` at 68.6 ps, on a leaf net that
-  the routed ECO changed and its incremental route made slower (74.0 ps at
-  SS on the flow's own extraction, against 61.3 ps after clean-6's whole
-  route). It is on the pending list since that run;
-- electrical, passed: no pin over a slew, capacitance or fanout limit (the
-  clock pin that clean-6 left at 320.4 ps reads 317.6 ps at FF, since the
-  ECO's incremental route keeps the wires of untouched nets);
-- slack, passed: setup +10.1 ps at SS, hold +3.2 ps at FF, met at every
-  corner in both modes;
-- every other check passes, routing, the deck and LVS among them, and so
-  does each project check.
+- slack: setup +10.3 ps at SS, +60.4 at TT, +86.2 at FF; hold +3.3 ps at
+  FF, +8.0 at TT, +13.8 at SS; met in both modes;
+- clocks: every register clock pin within 60 ps of slew at TT, worst
+  45.4 ps;
+- electrical: no pin over a slew, capacitance or fanout limit; worst slew
+  317.6 ps at FF and 317.4 ps at SS against 320;
+- routing with no marker, the deck, LVS, equivalence, gate simulation, the
+  bench, coverage, mutants, power (54.6 mW) and static IR drop (1.66% on
+  VSS) pass.
 
-**The design is not signed off.** Release 1.1 is not declared: it waits for
-a `make signoff` from an empty build folder at one commit that passes, or
-whose every miss stands on the pending list after three attempts at its
-cause. Commit 628795d fixes the clocks miss at its cause: the clock
-round's buffer for a far pin stands beside the leaf driver. Its trial
-eco-clock-1, the routed and threshold ECOs on clean-8's 6_final, passed
-sign-off's clocks, electrical and slack checks (worst register clock pin
-45.4 ps at TT, setup +10.3 ps at SS, hold +3.3 ps at FF; runs/Routing). A
-`make signoff` from an empty build folder at that commit has not run.
+`signoff run signoff/plane_compressor.toml --release`, run after it on the
+same views at the same commit, also gives **`SIGNOFF PASS`** (29 passed,
+record among them: 23 of 23 figures against runs/signoff.csv, which clean-9
+wrote; 1,142 s). **The design is signed off** at release 1.1, with the
+estimates that rest on the macro's typical-only view (below).
+
+`make handoff` built every view from clean-9's final database and `make
+handoff-check` passed on them (Hand-off below). The integration notes
+(doc/integration.rst) and the rebank note (doc/rebank.rst) give clean-9's
+figures.
+
+Its stages are bit for bit clean-8's up to 6_final and those of trial
+eco-clock-1 after it (compared by hash), so the committed flow at its
+pinned thread counts repeats its layout from an empty build folder. Commits
+after 681d26f change records and documents only.
 
 ## Release 1.0
 
@@ -82,9 +88,9 @@ trees by location on data nets of many loads (1831f22), the ECOs give far
 register clock pins a clock buffer of their own (28f46b1), a threshold ECO
 follows them (1e344a9), the credit counter takes `word_taken` after its sum
 and one routed ECO replaces two (a0c1e02), the ECO routes in the router's
-incremental mode (a8554a1). Runs clean-4, clean-5, clean-6 and clean-8
-(Latest run) came after the release. No release has been declared since
-1.0.
+incremental mode (a8554a1), and a far register pin's own clock buffer
+stands beside its leaf driver (628795d). Runs clean-4, clean-5, clean-6 and
+clean-8 came after the release, and release 1.1 (run clean-9) followed.
 
 ## RTL freeze
 
@@ -105,39 +111,39 @@ report, a review or a failing test.
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the
 specification's uncertainty, hold at the fast corner too. Each row names the
-run and the commit that gave it. Run clean-8's figures are those of its
+run and the commit that gave it. Run clean-9's figures are those of its
 whole sign-off run, `make signoff` from an empty build folder at commit
-3c39f23 (runs/Routing, section Clean-8).
+681d26f (runs/Routing, section Clean-9).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 937.2 ps | met at every corner in both modes: +10.1 ps at SS, +60.4 at TT, +86.2 at FF; -22.7 ps on the routed ECO (7_eco) and -52.6 ps at 6_final by the flow's own extraction | clean-8 (3c39f23), whole sign-off run |
-| Fabric clock | 2.5 ns | met at every corner | clean-8, whole sign-off run |
-| Hold | 10 ps uncertainty, every corner | met at every corner in both modes: +3.2 ps at FF, +8.0 at TT, +13.7 at SS | clean-8, whole sign-off run |
-| Scan shift | 10 ns | setup and hold met in shift at every corner (+475.6 ps setup at SS) | clean-8, whole sign-off run |
-| Slew, capacitance, fanout | the kit's and the specification's limits | none over at any corner; worst slew 317.6 ps at FF (`clkbuf_leaf_13_output_stage.slots[1].gate.gated_clk/A`) and 317.5 ps at SS (`place7479/A`) against 320 | clean-8, whole sign-off run |
-| Register clock slew | 60 ps at TT (clocks check) | two pins over: `capture.beat_coefficients[127]_reg/CLK` at 68.6 ps (open, on its pending row) | clean-8, whole sign-off run |
-| Latency, accept to any completed word | at most 10 edges | 10 | bench, `FIGURE latency_cycles` (clean-8's sign-off run) |
-| Latency, accept to the state and tail write into the macros | at most 10 edges | 8 | `make macro-writes` (clean-8) |
-| Same-bin interval x lanes | at most 12 | 2.0 x 6 = 12 | bench, workload run (clean-8) |
+| Core clock | 937.2 ps | met at every corner in both modes: +10.3 ps at SS, +60.4 at TT, +86.2 at FF; -22.7 ps on the routed ECO (7_eco) and -52.6 ps at 6_final by the flow's own extraction | clean-9 (681d26f), whole sign-off run |
+| Fabric clock | 2.5 ns | met at every corner | clean-9, whole sign-off run |
+| Hold | 10 ps uncertainty, every corner | met at every corner in both modes: +3.3 ps at FF, +8.0 at TT, +13.8 at SS | clean-9, whole sign-off run |
+| Scan shift | 10 ns | setup and hold met in shift at every corner (+475.6 ps setup at SS) | clean-9, whole sign-off run |
+| Slew, capacitance, fanout | the kit's and the specification's limits | none over at any corner; worst slew 317.6 ps at FF (`clkbuf_leaf_13_output_stage.slots[1].gate.gated_clk/A`) and 317.4 ps at SS (`place7479/A`) against 320 | clean-9, whole sign-off run |
+| Register clock slew | 60 ps at TT (clocks check) | none over: worst register clock pin 45.4 ps at TT (68.6 ps on clean-8, before the fix at 628795d) | clean-9, whole sign-off run |
+| Latency, accept to any completed word | at most 10 edges | 10 | bench, `FIGURE latency_cycles` (clean-9's sign-off run) |
+| Latency, accept to the state and tail write into the macros | at most 10 edges | 8 | `make macro-writes` (clean-9) |
+| Same-bin interval x lanes | at most 12 | 2.0 x 6 = 12 | bench, workload run (clean-9) |
 | `LANES` | 6 planned, 4 to 6 accepted | 6 | bench, `FIGURE lanes` |
-| Cells | about 46,000 (92,000 in the limits) | 66,998 at synthesis; 73,609 standard cells and 13 macros in the final netlist | sign-off size check and final netlist, clean-8 |
-| Hold buffers | none set | 5,220 in the final netlist: 2,002 from the tree stage and 3,218 from the routed ECO (counted by instance in clean-6's stage netlists; clean-8's stages up to the ECO's placement are bit for bit clean-6's) | clean-8, `make clock-report` |
-| SLVT share | at most 35% of cells | 0.78% (575 of 73,609) in the final netlist | clean-8, `make check-slvt` |
-| Power | 2.0 mW for each macro in the budget | 54.6 mW at TT on the bench's workload, 26.2 mW of it in the macros (estimate, typical-only macro view) | clean-8, whole sign-off run |
-| Macros | thirteen 256x64, no withdrawn shape | 13 `fakeram_256x64` and no withdrawn shape in the synthesized and final netlists, the placed, routed and final databases and the GDS | `make check-withdrawn`, `make check-withdrawn-layout` on clean-8's views |
+| Cells | about 46,000 (92,000 in the limits) | 66,998 at synthesis; 73,609 standard cells and 13 macros in the final netlist | sign-off size check and final netlist, clean-9 |
+| Hold buffers | none set | 5,220 in the final netlist: 2,002 from the tree stage and 3,218 from the routed ECO (counted by instance in clean-6's stage netlists; clean-9's stages up to 6_final are bit for bit clean-6's, and its routed ECO makes the same edits but for one clock buffer's place) | clean-9, `make clock-report` |
+| SLVT share | at most 35% of cells | 0.78% (575 of 73,609) in the final netlist | clean-9, `make check-slvt` |
+| Power | 2.0 mW for each macro in the budget | 54.6 mW at TT on the bench's workload, 26.2 mW of it in the macros (estimate, typical-only macro view) | clean-9, whole sign-off run |
+| Macros | thirteen 256x64, no withdrawn shape | 13 `fakeram_256x64` and no withdrawn shape in the synthesized and final netlists, the placed, routed and final databases and the GDS | `make check-withdrawn`, `make check-withdrawn-layout` on clean-9's views |
 | Outline | 1.6:1 at 52% starting utilization | 232.7 x 145.5 um, 1.599:1, 52.0% | place-3 |
-| Line and branch coverage | 90% each | 100% of lines and branches | clean-8, whole sign-off run |
-| Mutants | 85% and 70% | 100% drawn, 100% in control | clean-8, whole sign-off run |
-| Scan chains | eight, shift through every one | all eight shift on the final netlist | `make scan-sim` on clean-8's 8_eco.v |
-| Control outputs after reset | never unknown | known on the synthesized and final netlists | `make xprop-sim` on clean-8's views |
-| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | `make check-floorplan` (clean-8) |
-| Equivalence, RTL match, structure, crossings, gate simulation | pass | pass on the final netlist | clean-8, whole sign-off run |
-| Static IR drop | 3% per rail at 2.0 mW a macro | 1.66% (11.6 mV) on VSS, 1.30% on VDD, at 54.6 mW | clean-8, whole sign-off run |
-| Clock port registers | within the clocks check's bar of the mean | clk within 21.1 ps of the mean at SS, hclk within 3.7 ps | clean-8, sign-off's clocks check and `make clock-report` |
-| Macro clock lead | about 50 ps (finding 5) | 47.5 to 58.0 ps at FF (85.7 to 109.3 at SS) | clean-8, `make clock-report` |
-| Router markers | none | none: the final layout passes the routing check | clean-8 |
-| DRC, LVS, antennas | clean | DRC passes (the deck on 72 of 360 windows; 49,438 markers in 17 rules that stock blocks break too are not judged), LVS passes (metal traced to the cells' pins; the kit has no LVS deck), antennas not applicable (no antenna rules in the kit) | clean-8, whole sign-off run |
+| Line and branch coverage | 90% each | 100% of lines and branches | clean-9, whole sign-off run |
+| Mutants | 85% and 70% | 100% drawn, 100% in control | clean-9, whole sign-off run |
+| Scan chains | eight, shift through every one | all eight shift on the final netlist | `make scan-sim` on clean-9's 8_eco.v |
+| Control outputs after reset | never unknown | known on the synthesized and final netlists | `make xprop-sim` on clean-9's views |
+| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | `make check-floorplan` (clean-9) |
+| Equivalence, RTL match, structure, crossings, gate simulation | pass | pass on the final netlist | clean-9, whole sign-off run |
+| Static IR drop | 3% per rail at 2.0 mW a macro | 1.66% (11.6 mV) on VSS, 1.30% on VDD, at 54.6 mW | clean-9, whole sign-off run |
+| Clock port registers | within the clocks check's bar of the mean | clk within 21.1 ps of the mean at SS, hclk within 3.7 ps | clean-9, sign-off's clocks check and `make clock-report` |
+| Macro clock lead | about 50 ps (finding 5) | 47.5 to 58.0 ps at FF (85.7 to 109.3 at SS) | clean-9, `make clock-report` |
+| Router markers | none | none: the final layout passes the routing check | clean-9 |
+| DRC, LVS, antennas | clean | DRC passes (the deck on 72 of 360 windows; 49,443 markers in 17 rules that stock blocks break too are not judged), LVS passes (metal traced to the cells' pins; the kit has no LVS deck), antennas not applicable (no antenna rules in the kit) | clean-9, whole sign-off run |
 
 The macro's Liberty is the kit's typical-only placeholder view, so every
 figure that rests on it is an estimate.
@@ -148,36 +154,26 @@ this single level, which has no partition.
 
 ## What is closed and what is open
 
-Closed on clean-8: setup and hold at every corner in both modes, slew,
-capacitance and fanout at every pin, routing with no marker, fill, the GDS,
-the deck and LVS, static IR drop and power, equivalence and gate simulation,
-the bench, coverage and mutants, and every project check (scan shift and
-reset simulations on the final netlist, withdrawn shapes on every view
-including the GDS, SLVT share, feed points, floorplan and utilization, clock
-report, write latency into the macros, and the bad case of each). A `make
-signoff` from an empty build folder at one commit ran in 2 h 45 min. The
-clock rule's minimum width with double spacing is a correction of the plan,
-written in the Plan's section on the clock rule.
+Closed on clean-9 (release 1.1, `SIGNOFF PASS`): setup and hold at every
+corner in both modes, register clock slew, slew, capacitance and fanout at
+every pin, routing with no marker, fill, the GDS, the deck and LVS, static
+IR drop and power, equivalence and gate simulation, the bench, coverage and
+mutants, and every project check (scan shift and reset simulations on the
+final netlist, withdrawn shapes on every view including the GDS, SLVT share,
+feed points, floorplan and utilization, clock report, write latency into the
+macros, and the bad case of each). The pending list holds no row. A `make
+signoff` from an empty build folder at one commit ran in 2 h 37 min and
+repeated the stages of earlier runs bit for bit. The clock rule's minimum
+width with double spacing is a correction of the plan, written in the Plan's
+section on the clock rule.
 
-Open, with the best figures:
+Open, with the best figures (none fails a check of the sign-off):
 
-- Register clock slew at TT: two pins over 60 ps on clean-8, worst
-  `capture.beat_coefficients[127]_reg/CLK` at 68.6 ps. The routed ECO's
-  clock round gave a far pin of that leaf net
-  (`capture.beat_coefficients[191]_reg`, 61 um from the leaf driver) a
-  buffer of its own beside it, fed from the leaf net, which so kept its full
-  span; the ECO's incremental route then routed that changed net around the
-  kept wiring with 139 vias (83 in clean-6's whole route), and its far pins
-  read 74.0 and 70.2 ps at SS on the flow's own extraction (61.3 and 58.8
-  after clean-6's whole route). Fixed at 628795d (the far pin's buffer
-  beside the leaf driver; trial eco-clock-1 passed sign-off's clocks check
-  at 45.4 ps), not yet through a run from an empty build folder.
-- Release 1.1: not declared, for the miss above (Latest run). It needs a
-  `make signoff` from an empty build folder at 628795d or later (about
-  2 h 45 min), then `make handoff`, `make handoff-check` and `signoff run
-  --release` on its views.
-- Slew margin: the worst pins read 317.6 ps at FF and 317.5 ps at SS against
-  320 ps, 2.4 and 2.5 ps under the limit.
+- Hold at FF is +3.3 ps in the block alone. Flat timing of a parent with the
+  block's netlist and SPEF has not been run; a block's hold inside its parent
+  can read a few picoseconds worse than alone.
+- Slew margin: the worst pins read 317.6 ps at FF and 317.4 ps at SS against
+  320 ps, 2.4 and 2.6 ps under the limit.
 - Hold buffers: 5,220 in the final netlist against 2,903 in clean-4's:
   2,002 from the tree stage and 3,218 from the routed ECO, which starts
   from hold -69.3 ps at FF and repairs to a 12 ps margin (runs/Routing,
@@ -193,7 +189,7 @@ Open, with the best figures:
   Corrections to the plan).
 - 96 `hclk` port registers (the counter copies that `ahb_rdata` reads) sit
   behind a clock gate against the plan; they are within 3.7 ps of the mean
-  (Design review, open points).
+  on clean-9 (Design review, open points).
 - The specification's limits give the scan ports a budget in shift alone. The
   project adds its own func budget of half the chain clock's period.
 - An item whose transfer completes at the first edge of `rst_n` is lost with
@@ -339,10 +335,16 @@ changed.
 Run clean-8 is `make signoff` on a clean clone of commit 3c39f23 with an
 empty build folder, one make command from start to verdict: 9,889 s, status
 2, since the sign-off run failed on clocks; every project check passed
-(Latest run; runs/Routing, section Clean-8). Its stages up to the ECO's
+(runs/Routing, section Clean-8). Its stages up to the ECO's
 placement are bit for bit clean-6's, and its routed ECO routes in the
 router's incremental mode (1,906 s, no marker), where clean-6's took a
 whole route of 3,665 s and a second attempt of 1,538 s.
+
+Run clean-9, the run of release 1.1, is `make signoff` on a clean clone of
+commit 681d26f with an empty build folder, one make command from start to
+verdict: 9,391 s, status 0, `SIGNOFF PASS`; every project check passed
+(Release 1.1; runs/Routing, section Clean-9). Its stages are bit for bit
+clean-8's up to 6_final and trial eco-clock-1's after it.
 
 ## Hand-off
 
@@ -356,15 +358,14 @@ model at SS, TT and FF (each written in a session of its own), the SPEF, the
 SDC of both modes, the timing reports of each mode and corner and the static
 IR drop report with its voltage map, with a README that says what each view
 rests on. `make handoff-check` holds the abstract to the pin order and is seen
-to fail on a LEF with two pins swapped; on clean-8's views it passed, and
+to fail on a LEF with two pins swapped; on clean-9's views it passed, and
 each of its six bad cases (two pins swapped, a pin missing, an obstruction
 on M8, power pins on M9 alone, a SPEF missing a net, a power table missing
 an instance) failed as it should. `make handoff` built every view from
-clean-8's final database (3c39f23); with `make handoff-check` it took 524 s. Its own timing read
-setup +10.1 ps at func SS and hold +3.2 ps at FF in both modes, as sign-off
-did, and its own static drop 1.25% on VDD and 1.53% on VSS, against
-sign-off's 1.30% and 1.66%. `signoff run --release` was not run on
-clean-8's views, since its verdict already fails. The Integration notes
+clean-9's final database (681d26f, release 1.1) in 584 s, and `make
+handoff-check` took 60 s. Its own timing read setup +10.3 ps at func SS and
+hold +3.3 ps at FF in both modes, as sign-off did, and its own static drop
+1.25% on VDD and 1.53% on VSS, against sign-off's 1.30% and 1.66%. The Integration notes
 (doc/integration.rst) say what the parent must do with each view, and the
 rebank note (doc/rebank.rst) carries the proof that no withdrawn macro shape
 is left in any view.
