@@ -127,6 +127,14 @@ The worst path from ``wr_ready`` is now into ``output_stage.count[3]``
 (+17.2 ps), whose count has the same shape. The whole sign-off run met setup
 at every corner (+9.6 ps at SS, on ``hresetn`` into ``ahb_readyout``).
 
+On clean-9's final layout (release 1.1), sign-off's SS figures for the
+endpoints from ``wr_ready`` read +15.9 ps into ``output_stage.count[3]``,
++21.5 ps into ``output_stage.wr_data[174]`` and +33.0 ps into
+``control.committed[4]`` (``timing/func/SS/sta.tsv`` of the sign-off run),
+against the run's worst of +10.3 ps on another path. The count's path was not
+reshaped as the credit counter's was; it meets setup with 5.6 ps more than
+the worst path.
+
 Own sessions against sign-off
 -----------------------------
 

@@ -215,8 +215,8 @@ It runs the model's self-test, `signoff run signoff/plane_compressor.toml
 --only lock,design,bench,coverage,mutants`, synthesis with the withdrawn-shape check,
 the flow through placement with `signoff run --early` on the placed database
 and the floorplan check, and the floorplan check's own bad cases. `.ci/run`
-calls it. It took 952 s on a clean clone of commit cd266a5 with an empty
-HOME, beside a trial of the routed ECO that was routing.
+calls it. It passed in 1,218 s on a clean clone of commit 109a841 (release
+1.1's records) with an empty HOME; later commits change records alone.
 
 ## Full build and sign-off
 
