@@ -45,7 +45,8 @@
       "+test=overflow +seed=7",
       "+test=clear +seed=8",
       "+test=resets +seed=9",
-      "+test=vectors +seed=10"
+      "+test=vectors +seed=10",
+      "+test=reset_edge +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

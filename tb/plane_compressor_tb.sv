@@ -633,6 +633,10 @@ module plane_compressor_tb;
       if (core_reset_seen && wr_valid) fail("wr_valid high while rst_n is in effect");
       if (ready_now && previous_ready) fail("setup_ready high in two consecutive cycles");
 
+      // Check that no item moves at an edge that samples rst_n low
+      if (reset_now && setup_valid && ready_now)
+        fail("setup_valid and setup_ready high at an edge at which rst_n is sampled low");
+
       // Detect the end of a clear. The walk holds setup_ready low for 256 edges, so the first
       // setup_ready after at least that many low edges since the CLEAR write ends it.
       if (ready_now && clear_pending && ready_low_run >= WALK_EDGES) begin
@@ -2234,6 +2238,49 @@ module plane_compressor_tb;
     finish_test();
   endtask
 
+  // rst_n falling within a cycle, after an edge that raises setup_ready or leaves it low
+  task automatic test_reset_edge();
+    real    delays [4] = '{0.10, 0.20, 0.30, 0.45};
+    bit     ready_rises [2] = '{1'b1, 1'b0};
+    longint accepts;
+    int     done;
+    int     guard;
+
+    configure(random_base(), 32'h0000_1000);
+    foreach (delays[i]) begin
+      foreach (ready_rises[j]) begin
+        if (ready_rises[j])
+          note($sformatf("rst_n falls %0.0f ps after an edge that raises setup_ready", delays[i] * 1000.0));
+        else
+          note($sformatf("rst_n falls %0.0f ps after an edge that leaves setup_ready low", delays[i] * 1000.0));
+        accepts = accept_total;
+        push_items(6, STYLE_MIXED, -1, 8, 0, 0, 0);
+
+        // Find an edge with an item offered and setup_ready as wanted
+        guard = 0;
+        do begin
+          @(posedge clk);
+          #(delays[i]);
+          guard++;
+          if (guard > 100) fail("bench error: setup_ready never took the wanted phase");
+        end while (!setup_valid || setup_ready != ready_rises[j]);
+
+        // Drop rst_n for the shortest reset, so that the next edge is its first
+        done = core_resets_done;
+        rst_n = 1'b0;
+        core_reset_end = clk_edge + CORE_RESET_MIN;
+        wait_core_reset_done(done);
+
+        // Configure again and check that every item was taken once
+        configure(random_base(), 32'h0000_1000);
+        wait_quiet();
+        if (accept_total - accepts != 6)
+          fail($sformatf("%0d of 6 items offered around rst_n were taken", accept_total - accepts));
+      end
+    end
+    finish_test();
+  endtask
+
   // Vector files: line 0 control, then items, then expected words
   logic [399:0] vector_lines [0:131071];
 
@@ -2337,6 +2384,7 @@ module plane_compressor_tb;
       "clear": test_clear();
       "resets": test_resets();
       "vectors": test_vectors();
+      "reset_edge": test_reset_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
