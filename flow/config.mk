@@ -87,6 +87,11 @@ PDN_TOP_SPACING = 1.0
 PDN_TOP_PITCH = 21.6
 
 # Placement
+# The gate that holds setup_ready low while rst_n is low takes
+# READY_GATE_CELL, and the reset's other loads hang on a RESET_ROOT_BUFFER.
+READY_GATE = control.ready_gate
+READY_GATE_CELL = AND2x4_ASAP7_75t_SL
+RESET_ROOT_BUFFER = BUFx4f_ASAP7_75t_L
 SIGNAL_LAYERS = M2-M7
 CLOCK_LAYERS = M4-M7
 ROUTING_ADJUSTMENT = 0.25

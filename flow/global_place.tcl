@@ -23,6 +23,25 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Keep rst_n one gate from setup_ready
+# The port budgets leave 65 ps between the two pins. The gate takes its SLVT
+# twin, the reset's other loads move behind a root buffer, and both port nets
+# are kept from port buffering and repair, which would otherwise put buffers
+# on that path. The gate itself stays free, since a fixed gate stops the
+# buffering of its other input's net (RSZ-3006).
+set ready_gate [get_cells $::env(READY_GATE)]
+replace_cell $ready_gate $::env(READY_GATE_CELL)
+set reset_loads {}
+foreach pin [get_pins -of_objects [get_nets rst_n]] {
+  if {[get_full_name [$pin instance]] ne $::env(READY_GATE)} {
+    lappend reset_loads $pin
+  }
+}
+insert_buffer -buffer_cell $::env(RESET_ROOT_BUFFER) -net rst_n -load_pins $reset_loads \
+  -buffer_name rst_n_root -net_name rst_n_root
+set_dont_touch [get_nets {rst_n setup_ready}]
+puts "rst_n drives [llength [get_pins -of_objects [get_nets rst_n]]] pins, its root buffer [llength $reset_loads]"
+
 # Buffer the ports
 buffer_ports -inputs -outputs
 

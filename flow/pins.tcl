@@ -15,7 +15,9 @@ proc bits {bus first last} {
 }
 
 # South edge, west to east
-set south [list setup_valid setup_ready {*}[bits setup_data 384 396]]
+# rst_n stands at the west end, two pins from setup_ready, since it reaches
+# that output through one gate within 65 ps of the two port budgets.
+set south [list rst_n setup_valid setup_ready {*}[bits setup_data 384 396]]
 for {set component 0} {$component < 4} {incr component} {
   for {set bit 0} {$bit < 32} {incr bit} {
     for {set coefficient 0} {$coefficient < 3} {incr coefficient} {
@@ -23,7 +25,7 @@ for {set component 0} {$component < 4} {incr component} {
     }
   }
 }
-lappend south {*}[bits setup_data 397 399] clk rst_n wr_valid wr_ready
+lappend south {*}[bits setup_data 397 399] clk wr_valid wr_ready
 lappend south {*}[bits wr_addr 0 31] {*}[bits wr_data 0 255]
 
 # North edge, west to east

@@ -11,6 +11,7 @@ module pc_control (
   input  logic [1:0] released,
   input  logic       word_taken,
   output logic       setup_ready,
+  output logic       offer,
   output logic       accept,
   output logic [7:0] stage
 );
@@ -26,7 +27,17 @@ module pc_control (
       phase <= !phase;
   end
 
-  assign accept = setup_valid && setup_ready;
+  // Take no item at an edge where rst_n is sampled low. The gate is a kit
+  // cell, so that the path from the rst_n pin stays one gate long within the
+  // 65 ps that the port budgets leave. Inside, the edge resets every stage,
+  // so accept need not wait for rst_n.
+  AND2x4_ASAP7_75t_L ready_gate (
+    .A (rst_n),
+    .B (offer),
+    .Y (setup_ready)
+  );
+
+  assign accept = setup_valid && offer;
 
   // Track each item through the stages
   always_ff @(posedge clk) begin
@@ -57,12 +68,12 @@ module pc_control (
       committed <= word_taken ? kept_less_one : kept;
   end
 
-  // Raise setup_ready ahead of an accept edge when the next item's words fit
+  // Raise the offer ahead of an accept edge when the next item's words fit
   always_ff @(posedge clk) begin
     if (!rst_n)
-      setup_ready <= 1'b0;
+      offer <= 1'b0;
     else
-      setup_ready <= !phase && configured && !clear_busy && !clear_start && committed <= 5'd13;
+      offer <= !phase && configured && !clear_busy && !clear_start && committed <= 5'd13;
   end
 
   // Check the credits

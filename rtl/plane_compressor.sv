@@ -73,6 +73,7 @@ module plane_compressor #(
   );
 
   // Accept control
+  logic       offer;
   logic       accept;
   logic [7:0] stage;
   logic       clear_busy;
@@ -90,6 +91,7 @@ module plane_compressor #(
     .released    (released),
     .word_taken  (word_taken),
     .setup_ready (setup_ready),
+    .offer       (offer),
     .accept      (accept),
     .stage       (stage)
   );
@@ -106,7 +108,7 @@ module plane_compressor #(
     .clear_start     (clear_start),
     .clear_base_word (clear_base_word),
     .clear_size_word (clear_size_word),
-    .drained         (stage == 8'd0 && output_empty && !setup_ready),
+    .drained         (stage == 8'd0 && output_empty && !offer),
     .clear_busy      (clear_busy),
     .clear_done      (clear_done),
     .configured      (configured),
@@ -125,7 +127,7 @@ module plane_compressor #(
   pc_input input_stage (
     .clk          (clk),
     .rst_n        (rst_n),
-    .offered      (setup_ready),
+    .offered      (offer),
     .accept       (accept),
     .read         (stage[0]),
     .forget       (walk),

@@ -74,12 +74,12 @@ def bits(bus, first, last):
 
 
 def pin_order():
-    south = ["setup_valid", "setup_ready"] + bits("setup_data", 384, 396)
+    south = ["rst_n", "setup_valid", "setup_ready"] + bits("setup_data", 384, 396)
     for component in range(4):
         for bit in range(32):
             for coefficient in range(3):
                 south.append(f"setup_data[{32 * (3 * component + coefficient) + bit}]")
-    south += bits("setup_data", 397, 399) + ["clk", "rst_n", "wr_valid", "wr_ready"]
+    south += bits("setup_data", 397, 399) + ["clk", "wr_valid", "wr_ready"]
     south += bits("wr_addr", 0, 31) + bits("wr_data", 0, 255)
     north = ["ahb_sel"] + bits("ahb_addr", 0, 11) + bits("ahb_trans", 0, 1) + ["ahb_write"]
     north += bits("ahb_size", 0, 2) + bits("ahb_wdata", 0, 31) + ["ahb_ready", "hresetn", "ahb_readyout", "ahb_resp"]
