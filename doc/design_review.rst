@@ -37,8 +37,10 @@ then written as a directed test and run on the design.
        reservations. Two-word items or runs of last items need 13 to 15 queue
        entries against 12, and the accept interval rises above 2.
      - high
-     - 16-entry output queue. The worst count (6 to 9 reserved, 4 resolved, 3
-       for the next item) fits.
+     - 16-entry output queue. It keeps one item every two cycles for items
+       of up to two words and for the bursts of three-word items that the
+       Plan derives (Output queue). A longer run slows toward the write
+       link's rate.
      - Bench run ``lengths``, which prints the interval of each phase
    * - 4
      - Words entered the queue at A+9 and left one a cycle, so the second word

@@ -378,7 +378,9 @@ strong as ``BUFx4_ASAP7_75t_L``, the driver that the block was timed with.
      - hclk
      - 16 ``hclk`` cycles (40 ns)
      - Synchronous, active low, at the pin by 1,125 ps after the edge.
-       ``ahb_readyout`` follows it combinationally
+       While the ``hresetn`` pin is low, ``ahb_readyout`` is low when a data
+       phase to the slave is due and high otherwise, through a combinational
+       path from the pin
 
 Both resets are synchronous, so both clocks must run while either is
 asserted. Each minimum covers at least three cycles of the other clock, which
@@ -393,7 +395,8 @@ meets that at SS with 13.1 ps to spare (12.4 ps on clean-6), through a hold dela
 ``hresetn`` that hold repair put ahead of the port buffer.
 
 After power-up the core accepts no item until software has written ``BASE``,
-``SIZE`` and CONTROL.CLEAR and BUSY has fallen. The bus must hold
+``SIZE`` and CONTROL.CLEAR and the clear's walk has ended (``setup_ready``
+rises then, before BUSY falls). The bus must hold
 ``ahb_ready`` high with no transfer to the slave for at least one cycle of
 every reset at power-up, as the AMBA protocol requires.
 

@@ -312,7 +312,11 @@ Other addresses read zero and ignore writes.
      - R
      - Words dropped for overflow since ``rst_n``
 
+Bits that the table does not name read zero and ignore writes.
 ``irq`` is ``IRQ_STATUS.OVERFLOW`` and ``IRQ_ENABLE`` bit 0 together.
+
+CONFIGURED crosses through a two-stage synchronizer, so a read shows the
+core's state at the second ``hclk`` edge before the end of its data phase.
 
 A write takes effect at the end of its data phase, so a read whose address
 phase is in the same cycle returns the new value. The counters live in the core
@@ -472,12 +476,16 @@ the four-phase handshakes between the domains to return to idle.
        the next snapshot, CONFIGURED falls, and no item is accepted until a
        clear has ended. A clear that was requested and not finished starts
        again from bin 0 once ``rst_n`` is released, and BUSY stays set until
-       it ends.
+       it ends, unless ``hresetn`` has cleared BUSY before ``rst_n`` is
+       released. The clear is then dropped, and BUSY and CONFIGURED read zero.
    * - ``hresetn``
      - ``BASE``, ``SIZE``, ``IRQ_ENABLE``, ``IRQ_STATUS`` and BUSY are zero,
        and the counter registers read zero until the first snapshot after
-       release. STATUS.CONFIGURED keeps reading the core's state. The core keeps its configuration, its counts and its traffic.
-       A clear in progress in the core runs to its end.
+       release. STATUS.CONFIGURED keeps reading the core's state. The core
+       keeps its configuration, its counts and its traffic. A clear runs to
+       its end in the core with the values it sampled, unless ``hresetn``
+       takes effect at the first ``hclk`` edge after the CLEAR write, which
+       drops it.
 
 ``setup_ready`` is a register and falls at the first edge of ``rst_n``. An item
 whose transfer completes at that same edge is lost with the items in flight,
@@ -486,10 +494,10 @@ two pins at the port budgets.
 
 The AHB slave takes an address phase in any cycle of ``hresetn``, including
 the last, and completes its data phase after release, so a write presented
-then takes effect. While the ``hresetn`` pin is low, ``ahb_readyout`` follows
-it combinationally and is low when a data phase to the slave is due, so a
-transfer is never reported complete to a master while the registers are held
-in reset. As the
+then takes effect. While the ``hresetn`` pin is low, ``ahb_readyout`` is low
+when a data phase to the slave is due and high otherwise, through a
+combinational path from the pin. A transfer is therefore never reported
+complete to a master while the registers are held in reset. As the
 AMBA protocol requires, the bus must keep ``ahb_trans`` idle or ``ahb_sel`` low
 with ``ahb_ready`` high for at least one cycle of every reset at power-up.
 

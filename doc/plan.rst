@@ -142,10 +142,18 @@ flight, cover the next item's worst case of three words. An item reserves its
 worst case at accept and releases the surplus at the offset stage, once its
 word count is known.
 
-At full rate with ``wr_ready`` high the worst count is three unresolved items
-(six words, nine if all are last), two resolved items not yet sent (four
-words) and three for the next item: 13 to 16 entries. Sixteen entries
-therefore keep one item every two cycles for every mix of item lengths.
+At full rate with ``wr_ready`` high, three unresolved items reserve up to nine
+words (all last) and the next item needs three, which leaves four of the
+sixteen entries for words waiting to leave. The write link takes one word a
+cycle, two for every item, so items of up to two words run at one item every
+two cycles for any length of run. Each three-word item adds one word to the
+wait, so a burst of up to four three-word items in a row is absorbed at full
+rate, provided the shorter items after it have drained the wait before the
+next burst. A longer run slows the accepts toward the write link's own rate,
+one three-word item every three cycles. The requirements' average of under
+256 bits an item names no window, so the full rate holds where no more than
+four three-word items come in a row and the shorter items between such bursts
+drain the wait.
 
 Clear
 -----

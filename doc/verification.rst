@@ -87,9 +87,10 @@ belong to the old configuration.
    * - AHB responses
      - ``ahb_resp`` is always OKAY. ``ahb_readyout`` is low only when a data
        phase to the slave is due and ``hresetn`` is low, and then it must be
-       low. The cycle on either side of a change of ``hresetn`` may go either
-       way, because the specification does not say whether the slave follows
-       the pin or its sampled value.
+       low. The specification has it follow the ``hresetn`` pin, but the
+       monitor lets the cycle on either side of a change of ``hresetn`` go
+       either way, so it would also pass a slave that followed the sampled
+       value.
    * - Registers
      - ``BASE``, ``SIZE`` and ``IRQ_ENABLE`` read back what was written, with
        bits 4 to 0 of ``BASE`` and ``SIZE`` zero. ``CONTROL`` and unused

@@ -982,8 +982,7 @@ module plane_compressor_tb;
     hready_now = ahb_ready;
 
     // Check the response. A wait state is allowed in the cycle on either side of a change of
-    // hresetn, since the specification does not say whether ahb_readyout follows the pin or
-    // its sampled value.
+    // hresetn, so the check also passes a slave whose ahb_readyout follows the sampled value.
     if (fabric_checks) begin
       if (ahb_resp !== 1'b0) fail("ahb_resp is not OKAY");
       if (ahb_readyout !== 1'b1) begin
