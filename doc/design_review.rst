@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through it.
 The table keeps each fault that held, its fix and the test or run that covers
 it. Rows 1 to 10 come from the first round. Rows 11 to 14 come from a second
 reading of the plan and the requirements, in which nothing was run; each was
-then written as a directed test and run on the design.
+then written as a directed test and run on the design. Row 15 was found on
+the laid-out design of release 1.1 by a test of ``rst_n`` against the setup
+link.
 
 .. list-table::
    :header-rows: 1
@@ -138,14 +140,21 @@ then written as a directed test and run on the design.
        phase completes after release. ``ahb_readyout`` is low while
        ``hresetn`` is low and a data phase is due.
      - Bench run ``resets``: address phase in the last cycle of ``hresetn``
+   * - 15
+     - The parent lowers ``rst_n`` after the edge at which ``setup_ready``
+       rose, with an item held on the link. ``setup_ready``, a register,
+       stays high at the first edge of ``rst_n``, so the transfer completes
+       and the reset drops the item.
+     - high
+     - ``setup_ready`` is the offer register gated by the ``rst_n`` pin in one
+       kit AND gate beside the pins. The path between the pins has 65.2 ps
+       (937.2 ps less 28 ps uncertainty, 469 ps in and 375 ps out) and is
+       timed as one path through the block.
+     - Bench run ``reset_edge``: ``rst_n`` falls 100 to 450 ps after an edge,
+       with ``setup_ready`` rising at it or not
 
 Open points
 -----------
-
-``setup_ready`` is a register, so an item whose transfer completes at the
-first edge of ``rst_n`` is lost with the items in flight. Gating the output
-with ``rst_n`` would leave about 65 ps between the two pins at the port
-budgets (937.2 ps less 28 ps uncertainty, 469 ps in and 375 ps out).
 
 Of the ``hclk`` registers on port paths, 96 sit behind
 ``fabric.regs.copy_gate`` (the counter copies that ``ahb_rdata`` reads) and

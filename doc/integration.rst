@@ -16,6 +16,13 @@ come from run route-3-eco where it is named; it has the same outline, pins,
 constraints and scan chains, and is not signed off. What the parent should
 still know is listed under Open items at the end.
 
+The RTL after release 1.1 gates ``setup_ready`` with the ``rst_n`` pin (commit
+eeeccc5) and moves ``rst_n`` to the west end of the south row. The port
+table and the pin positions below are that commit's. Its layout, run
+clean-10, is not signed off, and no hand-off views have been built from it,
+so the views of release 1.1 still have the old pin order and the old
+``setup_ready``.
+
 Hand-off views
 --------------
 
@@ -65,7 +72,9 @@ those start 0.012 um from the origin as the block's do.
 Every signal pin is a fixed 0.024 x 0.192 um rectangle on M5 that touches the
 die edge. Pins are spaced 0.288 um apart, six M5 tracks (``PIN_PITCH_TRACKS``
 in flow/config.mk). flow/pins.tcl sets the order, and the tables below were
-read back from the final DEF.
+read back from the placed database of commit eeeccc5, which moved ``rst_n``
+beside the setup link. Release 1.1's views still have ``rst_n`` between
+``clk`` and ``wr_valid``.
 
 The 694 south pins are centred on the edge, in the setup engine's own order
 from west to east:
@@ -77,22 +86,25 @@ from west to east:
    * - Positions
      - First x (um)
      - Pins
-   * - 0, 1
+   * - 0
      - 17.628
+     - ``rst_n``
+   * - 1, 2
+     - 17.916
      - ``setup_valid``, ``setup_ready``
-   * - 2 to 14
-     - 18.204
+   * - 3 to 15
+     - 18.492
      - ``setup_data[384]`` to ``[396]`` (bin, mask and last)
-   * - 15 to 398
-     - 21.948
+   * - 16 to 399
+     - 22.236
      - Coefficients. For component k = 0 to 3 and bit 0 to 31, the bit of a,
        b and c in turn, which is ``setup_data[32*(3k+j)+bit]`` for j = 0, 1, 2
-   * - 399 to 401
-     - 132.540
+   * - 400 to 402
+     - 132.828
      - ``setup_data[397]`` to ``[399]``
-   * - 402, 403
-     - 133.404
-     - ``clk``, ``rst_n``
+   * - 403
+     - 133.692
+     - ``clk``
    * - 404, 405
      - 133.980
      - ``wr_valid``, ``wr_ready``
@@ -147,8 +159,9 @@ the state macros:
      - 210.108
      - ``scan_out[0]`` to ``[7]``, the last at 212.124
 
-``hresetn`` stands beside ``ahb_readyout`` because it reaches that output
-through one gate (see Clocks and resets).
+``rst_n`` stands two pins from ``setup_ready``, and ``hresetn`` beside
+``ahb_readyout``, because each reaches that output through one gate (see
+Clocks and resets).
 
 Signals use M2 to M7 inside the block, and M8 and M9 carry its power grid
 alone. The parent must route no signal over the block on any layer. The setup
@@ -373,7 +386,9 @@ strong as ``BUFx4_ASAP7_75t_L``, the driver that the block was timed with.
    * - ``rst_n``
      - clk
      - 32 ``clk`` cycles (30.0 ns)
-     - Synchronous, active low, at the pin by 469 ps after the edge
+     - Synchronous, active low, at the pin by 469 ps after the edge.
+       While the ``rst_n`` pin is low, ``setup_ready`` is low, through a
+       combinational path from the pin
    * - ``hresetn``
      - hclk
      - 16 ``hclk`` cycles (40 ns)
@@ -387,6 +402,13 @@ asserted. Each minimum covers at least three cycles of the other clock, which
 the synchronizers on the far side need. Assert and release each reset in its
 own clock domain, within the budgets above, from the parent's reset
 synchronizer.
+
+The path from ``rst_n`` to ``setup_ready`` is combinational too. With 469 ps
+in, 375 ps out and 28 ps of uncertainty it has 65.2 ps inside the block, and
+the parent must time it as one path through the block. It runs through one
+SLVT ``AND2x4`` beside the pins, with no buffer on either port net. On
+clean-10 it read +18.5 ps at SS after the tree stage (placement estimate);
+that run has no routed figure signed off yet (Open items).
 
 The path from ``hresetn`` to ``ahb_readyout`` is combinational. With both
 budgets at 1,125 ps and 75 ps of uncertainty it has 175 ps inside the block,
@@ -530,3 +552,6 @@ against 320 ps), and every register clock pin is within the clocks check's
   holds there too.
 * The worst slew pins have 2.4 ps (FF) and 2.6 ps (SS) under the 320 ps
   limit, inside the block; none is on a port.
+* Release 1.1 takes an item held on the setup link at the first edge at which
+  ``rst_n`` is sampled low and then drops it. Commit eeeccc5 mends that, and
+  its layout is not yet signed off.

@@ -249,7 +249,7 @@ only in every second cycle, so two transfers are always at least two edges
 apart, whatever the gaps in ``setup_valid``. Back-to-back items to one bin are
 accepted at the same rate as items to different bins. ``setup_ready`` is low
 while the block is not configured, while a CLEAR is in progress, while
-``rst_n`` has taken effect, and while the output queue could not take the
+``rst_n`` is low, and while the output queue could not take the
 words of another item.
 
 With ``wr_ready`` high since the item was accepted, every word that the item
@@ -487,10 +487,10 @@ the four-phase handshakes between the domains to return to idle.
        takes effect at the first ``hclk`` edge after the CLEAR write, which
        drops it.
 
-``setup_ready`` is a register and falls at the first edge of ``rst_n``. An item
-whose transfer completes at that same edge is lost with the items in flight,
-because gating ``setup_ready`` with ``rst_n`` would leave 65 ps between the
-two pins at the port budgets.
+While the ``rst_n`` pin is low, ``setup_ready`` is low through a
+combinational path from the pin, so no item is taken at an edge at which
+``rst_n`` is sampled low. A word that the write link hands over at that edge
+was complete before the reset.
 
 The AHB slave takes an address phase in any cycle of ``hresetn``, including
 the last, and completes its data phase after release, so a write presented

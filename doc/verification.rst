@@ -72,8 +72,8 @@ belong to the old configuration.
      - Accepts are at least two edges apart, and ``setup_ready`` is never high
        in two consecutive cycles. ``setup_ready`` is low while the block is not
        configured, during a clear, and in every cycle after an edge at which
-       ``rst_n`` was sampled low. An item accepted at the first edge of
-       ``rst_n`` is lost.
+       ``rst_n`` was sampled low. No item is taken at an edge at which
+       ``rst_n`` is sampled low.
    * - Write link
      - ``wr_valid``, ``wr_addr`` and ``wr_data`` hold while a word waits for
        ``wr_ready``, and ``wr_valid`` is low after an edge that sampled
@@ -210,6 +210,13 @@ Runs
        four random states. Every reset is at its minimum length (32 ``clk`` or
        16 ``hclk`` cycles), except the power-up pair.
      - Listed below.
+   * - ``reset_edge``
+     - ``rst_n`` falls 100, 200, 300 or 450 ps after a ``clk`` edge with an
+       item offered, once after an edge that raises ``setup_ready`` and once
+       after one that leaves it low, for the shortest reset. The block is
+       configured again after each reset.
+     - No transfer at the first edge of ``rst_n``, and each of the six items
+       offered around the reset is taken once and its words leave.
    * - ``vectors``
      - ``tests/cases/vectors.hex`` and ``tests/cases/vectors_top.hex``.
      - Every word the model gives must equal the file's next expected word,
@@ -272,10 +279,11 @@ lacks its marker.
 Results on the RTL
 ------------------
 
-All ten runs pass on the current RTL with the seeds of ``design.json``, and
-each run also passed with seeds 1 to 30 (300 runs). The ten runs take about
-5 s together, 3.6 s of it in ``lengths`` (the long run) and 0.9 s in
-``resets``. Sign-off's ``bench`` check passes, in 111 s including the build,
+All eleven runs pass on the current RTL with the seeds of ``design.json``.
+The ten runs before ``reset_edge`` also passed with seeds 1 to 30 (300 runs)
+on the RTL before ``setup_ready`` was gated by ``rst_n``, and that sweep was
+not repeated. The eleven runs take about 6 s together, 3.6 s of it in
+``lengths`` (the long run) and 0.9 s in ``resets``. Sign-off's ``bench`` check passes, in 111 s including the build,
 and so does its ``mutants`` check (below). The ``gatesim`` results that
 follow were taken before the bench read STATUS in every cycle and held BUSY to
 its window, and were not taken again since. On the synthesized netlist,
@@ -350,6 +358,13 @@ from ``BASE``, and the armed CLEAR leaving BUSY at 0. Each run stopped with
 the new check's own ``BENCH FAIL`` line, and the copy passed with no wrong
 expectation selected.
 
+The check that no item is taken at an edge at which ``rst_n`` is sampled low
+failed on the RTL before the mend, in ``reset_edge`` at its first reset
+(``setup_valid and setup_ready high at an edge at which rst_n is sampled
+low``, 100 ps after an edge that raised ``setup_ready``) and with the same
+line in ``clear`` and ``resets``, whose resets also fell after such edges.
+The other eight runs passed there.
+
 The BUSY window checks were seen to fail in the same way. With a copy of
 ``pc_ahb_regs.sv`` in the build folder that clears BUSY as soon as the
 acknowledge is seen, every run stopped at its first clear with ``STATUS.BUSY
@@ -365,7 +380,7 @@ window ended at the fifth edge stopped the same three runs with ``reads 1
 Coverage
 --------
 
-Sign-off measures line and branch coverage of the RTL over the ten runs
+Sign-off measures line and branch coverage of the RTL over the eleven runs
 together, and counts every instance of a module once. You get the figures
 with:
 
@@ -375,10 +390,9 @@ with:
 
 Each figure must reach 90%. The file ``coverage/uncovered.txt`` in the output
 folder lists every line and branch that no run reached. With the current RTL
-and bench it is empty, so no exclusion is needed. The same figures came from
-``--only lock,design,bench,coverage,mutants``, in which every check passed,
-and again from ``--only coverage`` after the bench began to hold BUSY to its
-window.
+and bench it is empty, so no exclusion is needed. The figures below come
+from ``--only coverage,mutants`` on the RTL with ``setup_ready`` gated by
+``rst_n`` and the eleven runs, in which both checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -388,10 +402,10 @@ window.
      - Covered
      - Figure
    * - Lines
-     - 403 of 403
+     - 400 of 400
      - 100%
    * - Branches
-     - 168 of 168
+     - 170 of 170
      - 100%
 
 Verilator counts both arms of some ``?:`` selects on every evaluation, so
@@ -404,10 +418,17 @@ were checked instead in a toggle-coverage build of the ``same_bin``,
 Not tested
 ----------
 
-- Sign-off's ``mutants`` check passed with every mutant caught, 30 of 30
-  drawn over all modules and 20 of 20 in control logic, after it set aside
-  and redrew eight that change only a RAM's idle pins, unused reads, the order
-  of words or scan mode. The long run of ``lengths`` catches
+- Sign-off's ``mutants`` check passes with 30 of 30 drawn over all modules
+  caught and 19 of 20 in control logic (one proved equivalent), after it set
+  aside and redrew eight that change only a RAM's idle pins, unused reads, the
+  order of words or scan mode. Since ``setup_ready`` became ``offer`` gated
+  by ``rst_n``, the draw holds ``!clear_start`` stuck at 1 in the logic of
+  ``control.offer``, and it survives. It lets one more item in at the edge
+  after the core sees a CLEAR request, which the Interface page allows, since
+  the core may take items for up to 24 ``clk`` edges after the CLEAR write.
+  No test within the specification can tell it apart, and none was written.
+  Before that change every mutant of the draw was caught (20 of 20 in control
+  logic). The long run of ``lengths`` catches
   ``count_items[18]`` stuck at 0. The sweep over the end of the walk in
   ``clear`` catches the walk flag of the clear crossing stuck at 1. With 11 of
   the seeds 1 to 12 it first failed at offset -3 or -2, where BUSY falls before
@@ -417,6 +438,9 @@ Not tested
   high, rather than when it returns low, clears BUSY at edge 102 or 103 after
   an idle CLEAR write. The BUSY window stops every run at its first clear, and
   sign-off reports the mutant caught by ``test=same_bin,seed=2``.
+- ``rst_n`` is lowered within a cycle only in ``reset_edge``, and released
+  only at a ``clk`` edge. The first edge of the power-up reset is not judged,
+  since gate simulation starts from random states.
 - Verilator simulates two states, so X propagation is left to the four-state
   Icarus run.
 - Scan shift, and the ports in scan mode (``scan_en`` is held low).

@@ -550,3 +550,33 @@ page named in the last column.
      - routing, drc, lvs pass
      - 10,363 (sign-off)
      - Routing, clean-9
+   * - reset-tree-1
+     - eeeccc5 (trial, scratch build at 4 and 2 threads, flow change not kept)
+     - synthesis's 15 buffers behind the reset's root buffer removed before global placement: -2.6 ps after detailed placement (clean-10: -9.6), but -70.1 ps after the tree stage (clean-10: -54.2), every miss from rst_n
+     - -70.1
+     - -3,852
+     - +4.7 (FF)
+     - not run
+     - not run
+     - not read
+     - Routing, clean-10
+   * - clean-10
+     - eeeccc5 (empty build folder)
+     - make signoff with setup_ready gated by rst_n: 6_final at -29.2 ps (TNS -85.6 ps); the routed ECO's shift hold repair put a 107.6 ps delay cell on wr_ready ahead of its port buffer, estimate -85.7 ps after its repairs; the route and sign-off had not ended when this row was written
+     - -29.2 (6_final)
+     - -85.6 (6_final)
+     - -26.7 (6_final, SS)
+     - 0
+     - not run
+     - not read
+     - Routing, clean-10
+   * - eco-shift-1
+     - eeeccc5 (trial, own session of the ECO script on clean-10's 6_final at 2 threads)
+     - setup_ready left out of the shift hold repair: still 85 delay cells for 104 endpoints; stopped after the repair on a missing command, change not kept
+     - not read
+     - not read
+     - not read
+     - n/a
+     - not run
+     - not read
+     - Routing, clean-10

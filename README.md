@@ -12,6 +12,42 @@ fabric clock holds the region settings, counters and overflow interrupt.
 
 ![Clock wires, cells and macros of run clean-9's final layout (8_eco, commit 681d26f, release 1.1)](runs/plane_compressor_final_layout.png)
 
+## After release 1.1: setup_ready and rst_n
+
+Release 1.1 takes an item held on the setup link at the first edge at which
+`rst_n` is sampled low, and the reset then drops it, against the
+requirement that no port accepts a transfer while the logic behind it is in
+reset. Commit eeeccc5 mends that: `setup_ready` is the offer register gated
+by the `rst_n` pin in one kit AND gate beside the pins (Design review, row
+15). The bench's `reset_edge` run (39bf07f) fails on the RTL before the mend
+and passes on it, and sign-off's bench, coverage and mutants checks pass on
+the mended RTL (100% of lines and branches; 30 of 30 mutants and 19 of 20 in
+control logic, one survivor listed in the Verification page).
+
+The path between the two pins has 65.2 ps at the port budgets (937.2 ps less
+28 ps of uncertainty, 469 ps in, 375 ps out). `rst_n` moves to the west end
+of the south row, two pins from `setup_ready`, and flow/global_place.tcl
+keeps both port nets free of buffers. The path reads +18.5 ps at SS after
+the tree stage of run clean-10 (placement estimate).
+
+**The design at eeeccc5 is not signed off.** Run clean-10, `make signoff`
+on a clean clone of eeeccc5 with an empty build folder, reached 6_final at
+-29.2 ps of setup at SS (clean-9: -52.6). Its routed ECO's shift-mode hold
+repair then put a 107.6 ps delay cell on `wr_ready` ahead of its port
+buffer, with 83 more on other input ports, and its own estimate after the
+repairs read -85.7 ps of setup at SS (TNS -14.5 ns). Its route and sign-off
+had not ended when these records were written (runs/Routing, section
+Clean-10). The ECO has to keep such delay cells off the port nets of inputs
+that are critical in func mode; no fix is built. The reset tree, which now
+starts at the west end, was the worst before the route (-54.2 ps after the
+tree stage, all from `rst_n`) and was repaired to within the rest at the
+route stage.
+
+Documents describe the design at eeeccc5. The integration notes' pin table
+is that commit's, while the clock, power and hand-off figures are still
+release 1.1's, whose views keep the old pin order and the old
+`setup_ready`.
+
 ## Release 1.1
 
 Release 1.1 is commit 681d26f (tag `v1.1`). Its run, clean-9, is `make
@@ -192,8 +228,13 @@ Open, with the best figures (none fails a check of the sign-off):
   on clean-9 (Design review, open points).
 - The specification's limits give the scan ports a budget in shift alone. The
   project adds its own func budget of half the chain clock's period.
-- An item whose transfer completes at the first edge of `rst_n` is lost with
-  the items in flight (Design review, open points).
+- Release 1.1 takes and then drops an item held on the setup link at the
+  first edge of `rst_n`. Commit eeeccc5 mends it, and its layout is not
+  signed off (After release 1.1, above): run clean-10's routed ECO broke
+  setup with delay cells ahead of input port buffers.
+- The mutant `!clear_start` stuck at 1 in `control.offer` survives. It lets
+  one more item in at the edge after the core sees a CLEAR request, which the
+  specification's 24-edge notice window allows (Verification, Not tested).
 - The cell count is 66,998 at synthesis against the plan's estimate of about
   46,000, mostly in the 16-entry output queue and the merger's shifters; the
   Plan's section on size gives the breakdown and what LANES 4 would remove.
@@ -216,7 +257,11 @@ It runs the model's self-test, `signoff run signoff/plane_compressor.toml
 the flow through placement with `signoff run --early` on the placed database
 and the floorplan check, and the floorplan check's own bad cases. `.ci/run`
 calls it. It passed in 1,218 s on a clean clone of commit 109a841 (release
-1.1's records) with an empty HOME; later commits change records alone.
+1.1's records) with an empty HOME. It has not been run whole at eeeccc5 and
+after. Its parts were: sign-off's bench, coverage and mutants checks on the
+mended RTL and bench, synthesis and placement (clean-10's), `signoff run
+--early` on clean-10's placed database (5 passed), and the floorplan check
+and its ten bad cases on a scratch placement with the same pins.
 
 ## Full build and sign-off
 
