@@ -562,7 +562,7 @@ page named in the last column.
      - Routing, clean-10
    * - clean-10
      - eeeccc5 (empty build folder)
-     - make signoff with setup_ready gated by rst_n: 6_final at -29.2 ps (TNS -85.6 ps); the routed ECO's shift hold repair put a 107.6 ps delay cell on wr_ready ahead of its port buffer, estimate -85.7 ps after its repairs; the route and sign-off had not ended when this row was written
+     - make signoff with setup_ready gated by rst_n: 6_final at -29.2 ps (TNS -85.6 ps); the routed ECO's shift hold repair put a 107.6 ps delay cell on wr_ready ahead of its port buffer, estimate -85.7 ps after its repairs; stopped at 15:22 in the ECO's route, no verdict
      - -29.2 (6_final)
      - -85.6 (6_final)
      - -26.7 (6_final, SS)

@@ -35,13 +35,14 @@ on a clean clone of eeeccc5 with an empty build folder, reached 6_final at
 -29.2 ps of setup at SS (clean-9: -52.6). Its routed ECO's shift-mode hold
 repair then put a 107.6 ps delay cell on `wr_ready` ahead of its port
 buffer, with 83 more on other input ports, and its own estimate after the
-repairs read -85.7 ps of setup at SS (TNS -14.5 ns). Its route and sign-off
-had not ended when these records were written (runs/Routing, section
+repairs read -85.7 ps of setup at SS (TNS -14.5 ns). The run was stopped at
+15:22 in the ECO's route, after 4 h 26 min, since no later stage could
+recover that, and no verdict came of it (runs/Routing, section
 Clean-10). The ECO has to keep such delay cells off the port nets of inputs
 that are critical in func mode; no fix is built. The reset tree, which now
 starts at the west end, was the worst before the route (-54.2 ps after the
-tree stage, all from `rst_n`) and was repaired to within the rest at the
-route stage.
+tree stage, all from `rst_n`), and the route stage's repair took the
+design's worst path to -41.3 ps.
 
 Documents describe the design at eeeccc5. The integration notes' pin table
 is that commit's, while the clock, power and hand-off figures are still
@@ -256,12 +257,9 @@ It runs the model's self-test, `signoff run signoff/plane_compressor.toml
 --only lock,design,bench,coverage,mutants`, synthesis with the withdrawn-shape check,
 the flow through placement with `signoff run --early` on the placed database
 and the floorplan check, and the floorplan check's own bad cases. `.ci/run`
-calls it. It passed in 1,218 s on a clean clone of commit 109a841 (release
-1.1's records) with an empty HOME. It has not been run whole at eeeccc5 and
-after. Its parts were: sign-off's bench, coverage and mutants checks on the
-mended RTL and bench, synthesis and placement (clean-10's), `signoff run
---early` on clean-10's placed database (5 passed), and the floorplan check
-and its ten bad cases on a scratch placement with the same pins.
+calls it. It passed in 1,837 s on a clean clone of commit b59a4b5 (the
+mended RTL and its records) with an empty HOME; the commit after it changes
+records alone.
 
 ## Full build and sign-off
 
