@@ -724,18 +724,83 @@ if {[llength [find_timing_paths -from [get_ports scan_en] -path_delay min_max]]}
   utl::error FLW 148 "eco: paths from scan_en are still timed after the func constraints are read again"
 }
 
-# Repair shift hold
+# Repair shift hold where func setup allows
+# The shift constraints give the functional inputs a minimum delay of 0 ps
+# where the func constraints give 20 or 100 ps, and time the scan paths that
+# the func constraints stop at scan_en. On clean-10 a repair under the shift
+# constraints alone, whose 10 ns period leaves every path ample setup, put 84
+# of its 85 delay cells on input port nets, ahead of the port buffers, as the
+# repair takes the first driver on a path that setup allows; the one on
+# wr_ready (HB4xp67, 107.6 ps at SS) took func setup from +10.3 to -85.7 ps.
+# So the first repair runs under the func constraints with the shift mode's
+# hold terms added: scan_en left free, and the functional inputs' minimum
+# delays at 0 ps. Its hold checks then hold those of both modes, but for the
+# output loads, and the repair keeps func setup as it refuses any cell that
+# costs setup below 0 ps. On clean-10's 6_final (trial eco-hold-1) it put in
+# 100 delay cells for 120 endpoints, none on wr_ready, and its estimate read
+# func setup +0.5 ps and shift hold +9.9 ps at FF (setup_ready, whose nets
+# are do-not-touch); the shift repair below then found that one endpoint.
+proc hold_sdc {path} {
+  set handle [open $::env(FUNC_SDC)]
+  set text [read $handle]
+  close $handle
+  set lines {}
+  set minimums 0
+  set cases 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^set_case_analysis 0 \[get_ports scan_en\]$} $line]} {
+      incr cases
+      continue
+    }
+    if {[regexp {^set_input_delay .* -min (20|100) } $line]} {
+      regsub { -min (20|100) } $line { -min 0 } line
+      incr minimums
+    }
+    lappend lines $line
+  }
+  if {$cases != 1 || $minimums != 4} {
+    utl::error FLW 178 "eco: $::env(FUNC_SDC) gave $cases scan_en cases and $minimums functional input minimums, not 1 and 4"
+  }
+  set handle [open $path w]
+  puts $handle "# $::env(FUNC_SDC) with scan_en free and the functional inputs' minimum"
+  puts $handle "# delays at 0 ps, written by flow/eco.tcl for its hold repair"
+  puts $handle [join $lines "\n"]
+  close $handle
+}
+hold_sdc $reports/7_eco_hold.sdc
+set_dont_use [get_lib_cells $::env(SLVT_CELLS)]
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+read_sdc $reports/7_eco_hold.sdc
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose} message]} {
+  puts "eco: hold repair under func setup stopped: $message"
+}
+read_sdc $::env(FUNC_SDC)
+report_slack "after hold repair under func setup, estimated"
+
+# Repair the shift hold that is left
 # The shift constraints are read over the func ones, which they replace but
 # for the case analysis on scan_en, which the shift mode leaves free. Clean-4
 # left shift hold at -11.5 ps after a first ECO without this repair, which a
-# second routed ECO then took to +2.0 ps.
-set_dont_use [get_lib_cells $::env(SLVT_CELLS)]
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+# second routed ECO then took to +2.0 ps. This repair sees no func setup, so
+# the input port nets are held for it, and its cells go behind the port
+# buffers, on the branches that miss.
+set held {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] ne "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
 read_sdc $::env(SHIFT_SDC)
 unset_case_analysis [get_ports scan_en]
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose} message]} {
   puts "eco: shift hold repair stopped: $message"
 }
+foreach net $held {
+  $net setDoNotTouch 0
+}
+puts "eco: [llength $held] input port nets held during the shift hold repair"
 read_sdc $::env(FUNC_SDC)
 unset_dont_use [get_lib_cells $::env(SLVT_CELLS)]
 set_dont_use $::env(DONT_USE_CELLS)
