@@ -238,6 +238,16 @@ ECO_THRESHOLD_ROUNDS = 6
 # keep ECO_THRESHOLD_HOLD_MARGIN ps of hold.
 ECO_THRESHOLD_HOLD_MARGIN = 3
 
+# Hold ECO
+# The routed ECO repairs hold to ECO_HOLD_MARGIN on the placement estimate,
+# and its route can take a few endpoints below zero (clean-11: three scan
+# hops at FF, -3.4 ps at worst). On the threshold ECO's extraction the hold
+# ECO repairs hold in both modes to ECO_FIX_HOLD_MARGIN ps, with func setup
+# kept at ECO_FIX_SETUP_MARGIN ps, and routes the few changed nets
+# (flow/eco_hold.tcl).
+ECO_FIX_HOLD_MARGIN = 6
+ECO_FIX_SETUP_MARGIN = 5
+
 # ECO routing
 # The router works in its incremental mode on the routed database: it routes
 # the nets that the ECO unwired and repairs what their wires break, for

@@ -5,16 +5,17 @@ export ROUTE_BUILD ROUTE_THREADS FAST_LIBS SLVT_MAX_PCT CTS_ROOT_BUFFER CTS_BUFF
 	MACRO_CLOCK_BUFFER MACRO_CLOCK_GROUP MACRO_CLOCK_LEAD MACRO_CLOCK_TOLERANCE MACRO_CLOCK_TRIES \
 	MACRO_CLOCK_STEP_GUESS ECO_SKEW_STEP ECO_SKEW_PORT_LIMIT ECO_TRIM_EARLY ECO_SLEW_ROUNDS ECO_CLOCK_SLEW ECO_CLOCK_ROUNDS ECO_CLOCK_REACH ECO_CLOCK_BUFFER ECO_SCAN_ENABLE_MARGIN ECO_SCAN_ENABLE_LINKS \
 	ECO_SCAN_ENABLE_DRIVER ECO_SCAN_ENABLE_LINK WIRE_RC_SIGNAL_RES WIRE_RC_SIGNAL_CAP ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPEATER \
-	ECO_EARLY_GATE ECO_EARLY_LEVELS ECO_SLEW_MARGIN ECO_THRESHOLD_MARGIN ECO_THRESHOLD_ROUNDS ECO_THRESHOLD_HOLD_MARGIN ECO_ROUTE_CELL_MARGIN ECO_ROUTE_END_ITERATION ECO_ROUTE_ATTEMPTS VIA_RESISTANCES SHIFT_SDC SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_MAX_PASSES SLVT_CELLS HOLD_CELLS \
+	ECO_EARLY_GATE ECO_EARLY_LEVELS ECO_SLEW_MARGIN ECO_THRESHOLD_MARGIN ECO_THRESHOLD_ROUNDS ECO_THRESHOLD_HOLD_MARGIN ECO_FIX_HOLD_MARGIN ECO_FIX_SETUP_MARGIN ECO_ROUTE_CELL_MARGIN ECO_ROUTE_END_ITERATION ECO_ROUTE_ATTEMPTS VIA_RESISTANCES SHIFT_SDC SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_MAX_PASSES SLVT_CELLS HOLD_CELLS \
 	GROUTE_ADJUSTMENT DROUTE_END_ITERATION FILL_CELLS M8_RESISTANCE M9_RESISTANCE
 
 ROUTE_LOGS = $(ROUTE_BUILD)/logs
 ROUTE_STAGES = 4_cts 5_1_grt 5_2_route 6_final
-ECO_STAGES = 7_eco
+ECO_STAGES = 7_eco 9_eco
 ECO_SCRIPT_7_eco = flow/eco.tcl
+ECO_SCRIPT_9_eco = flow/eco_hold.tcl
 ROUTE_RUN = openroad -no_splash -exit -threads $(ROUTE_THREADS)
 
-.PHONY: cts groute droute final eco threshold gds eco-gds threshold-gds clock-report check-slvt check-slvt-bad clean-route
+.PHONY: cts groute droute final eco threshold hold-eco gds eco-gds threshold-gds hold-eco-gds clock-report check-slvt check-slvt-bad clean-route
 
 cts: $(ROUTE_BUILD)/4_cts.odb
 groute: $(ROUTE_BUILD)/5_1_grt.odb
@@ -25,6 +26,8 @@ eco: $(ROUTE_BUILD)/7_eco.odb
 eco-gds: $(ROUTE_BUILD)/7_eco.gds
 threshold: $(ROUTE_BUILD)/8_eco.odb
 threshold-gds: $(ROUTE_BUILD)/8_eco.gds
+hold-eco: $(ROUTE_BUILD)/9_eco.odb
+hold-eco-gds: $(ROUTE_BUILD)/9_eco.gds
 
 # Each stage reads the checkpoint before it
 # $(call route_stage,stage,scripts,checkpoints,settings)
@@ -38,6 +41,7 @@ $(call route_stage,5_1_grt,flow/global_route.tcl,$(ROUTE_BUILD)/4_cts.odb)
 $(call route_stage,5_2_route,flow/detail_route.tcl,$(ROUTE_BUILD)/5_1_grt.odb)
 $(call route_stage,6_final,flow/finish.tcl,$(ROUTE_BUILD)/5_2_route.odb)
 $(call eco_stage,7_eco,$(ROUTE_BUILD)/6_final.odb $(ROUTE_BUILD)/6_final.spef)
+$(call eco_stage,9_eco,$(ROUTE_BUILD)/8_eco.odb $(ROUTE_BUILD)/8_eco.spef)
 
 # OpenROAD reads a script a command at a time, so each stage runs a copy of
 # its script, which an edit during the run cannot reach.
@@ -132,6 +136,7 @@ $(ROUTE_BUILD)/8_eco.odb:
 $(ROUTE_BUILD)/6_final.def $(ROUTE_BUILD)/6_final.v $(ROUTE_BUILD)/6_final.spef: $(ROUTE_BUILD)/6_final.odb ;
 $(ROUTE_BUILD)/7_eco.def $(ROUTE_BUILD)/7_eco.v $(ROUTE_BUILD)/7_eco.spef: $(ROUTE_BUILD)/7_eco.odb ;
 $(ROUTE_BUILD)/8_eco.def $(ROUTE_BUILD)/8_eco.v $(ROUTE_BUILD)/8_eco.spef: $(ROUTE_BUILD)/8_eco.odb ;
+$(ROUTE_BUILD)/9_eco.def $(ROUTE_BUILD)/9_eco.v $(ROUTE_BUILD)/9_eco.spef: $(ROUTE_BUILD)/9_eco.odb ;
 
 # Stream the GDS from the DEF
 # The layer map is the platform's .lyt. Its LEF paths are written relative to
@@ -183,4 +188,4 @@ check-slvt-bad:
 	@echo "check-slvt-bad: $$(grep -m1 '^slvt_share: FAIL' $(ROUTE_LOGS)/check_slvt_bad.log)"
 
 clean-route:
-	rm -f $(ROUTE_STAGES:%=$(ROUTE_BUILD)/%.odb) $(ROUTE_BUILD)/6_final.* $(ROUTE_BUILD)/7_eco.* $(ROUTE_BUILD)/8_eco.*
+	rm -f $(ROUTE_STAGES:%=$(ROUTE_BUILD)/%.odb) $(ROUTE_BUILD)/6_final.* $(ROUTE_BUILD)/7_eco.* $(ROUTE_BUILD)/8_eco.* $(ROUTE_BUILD)/9_eco.*

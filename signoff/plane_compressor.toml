@@ -2,10 +2,10 @@
 include = "signoff/plane_compressor.limits.toml"
 design = "design.json"
 
-# The final views are the threshold ECO's (8_eco); -D final=7_eco or
+# The final views are the hold ECO's (9_eco); -D final=8_eco, 7_eco or
 # 6_final judges those before it
 [vars]
-final = "8_eco"
+final = "9_eco"
 
 [files]
 synth = "build/synth/plane_compressor.v"
