@@ -1,4 +1,4 @@
-# Hold ECO on the routed database
+# Hold ECO and port buffers on the routed database
 # On clean-11 the routed ECO's route took three scan hops at FF below zero
 # (-3.4 ps into output_stage.wr_data[179] from output_stage.slots[12], -2.1
 # and -0.4 ps into two input_stage.coefficients registers, on the ECO's own
@@ -7,7 +7,8 @@
 # setup at SS to +10.0 ps and keeps hold as it is. This stage repairs hold
 # on the threshold ECO's database and extraction to ECO_FIX_HOLD_MARGIN ps in
 # both modes, with delay cells that keep func setup at ECO_FIX_SETUP_MARGIN
-# ps, and routes the changed nets as the routed ECO does (flow/eco_finish.tcl).
+# ps, puts buffers at the two ports of the reset gate (below), and routes
+# the changed nets as the routed ECO does (flow/eco_finish.tcl).
 
 # Read the threshold ECO's design at both corners
 define_corners slow fast
@@ -85,6 +86,69 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set nets [$net getName] [net_pins $net]
   }
+}
+
+# Buffer the two ports of the reset gate
+# Sign-off's electrical check wants a buffer or pad between each switching
+# port and the logic, and on clean-11 it failed rst_n and setup_ready, whose
+# port nets meet control.ready_gate directly: flow/global_place.tcl leaves
+# them so, to keep the path between the two pins short (65.2 ps at the port
+# budgets, +20.5 ps at SS on clean-11's 8_eco). Here the rst_n net drives a
+# small buffer beside the gate, besides the reset's root buffer, and the
+# gate drives setup_ready through a buffer of its own. The two port nets and
+# the two new nets are do-not-touch, so that no repair lengthens the path.
+set gate [$block findInst $::env(READY_GATE)]
+if {$gate eq "NULL"} {
+  utl::error FLW 196 "eco9: no instance $::env(READY_GATE)"
+}
+set reset_net [[$block findBTerm rst_n] getNet]
+set ready_net [[$block findBTerm setup_ready] getNet]
+set gate_input [$gate findITerm A]
+set gate_output [$gate findITerm Y]
+if {[$gate_input getNet] ne $reset_net || [$gate_output getNet] ne $ready_net} {
+  utl::error FLW 197 "eco9: $::env(READY_GATE) does not sit between the rst_n and setup_ready port nets"
+}
+$reset_net setDoNotTouch 0
+$ready_net setDoNotTouch 0
+lassign [$gate getLocation] gate_x gate_y
+proc port_buffer {cell name net_name} {
+  global block gate_x gate_y
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 198 "eco9: no cell $cell"
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $net_name]
+  $buffer setLocation $gate_x $gate_y
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $net]
+}
+lassign [port_buffer $::env(RESET_PORT_BUFFER) rst_n_port_buffer rst_n_buffered] buffer net
+$gate_input disconnect
+[$buffer findITerm A] connect $reset_net
+[$buffer findITerm Y] connect $net
+$gate_input connect $net
+$net setDoNotTouch 1
+lassign [port_buffer $::env(READY_PORT_BUFFER) setup_ready_port_buffer setup_ready_gated] buffer net
+$gate_output disconnect
+$gate_output connect $net
+[$buffer findITerm A] connect $net
+[$buffer findITerm Y] connect $ready_net
+$net setDoNotTouch 1
+$reset_net setDoNotTouch 1
+$ready_net setDoNotTouch 1
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ROUTE_BUILD)/8_eco.spef
+}
+read_sdc $::env(FUNC_SDC)
+foreach {corner delay} {slow max fast min} {
+  set paths [find_timing_paths -from [get_ports rst_n] -to [get_ports setup_ready] -path_delay $delay -corner $corner]
+  if {[llength $paths] != 1} {
+    utl::error FLW 199 "eco9: no timed path from rst_n to setup_ready at $corner"
+  }
+  puts [format "eco9: rst_n to setup_ready through the port buffers, %s %s slack %.1f ps, estimated" $corner \
+    [expr {$delay eq "max" ? "setup" : "hold"}] [get_property [lindex $paths 0] slack]]
 }
 
 # Repair hold under func setup
