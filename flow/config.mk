@@ -247,11 +247,12 @@ ECO_THRESHOLD_HOLD_MARGIN = 3
 # (flow/eco_hold.tcl).
 ECO_FIX_HOLD_MARGIN = 6
 ECO_FIX_SETUP_MARGIN = 5
-# The hold ECO also puts a buffer between each of the ports rst_n and
-# setup_ready and the gate between them (flow/eco_hold.tcl): a small one
-# that drives the gate alone, and a stronger one that drives the port.
-RESET_PORT_BUFFER = BUFx2_ASAP7_75t_SL
-READY_PORT_BUFFER = BUFx4f_ASAP7_75t_SL
+# The hold ECO also puts an inverter at each of the ports rst_n and
+# setup_ready, makes the gate between them a NOR2 of the inverted reset and
+# the inverted offer, and inverts its output twice (flow/eco_hold.tcl).
+READY_GATE_ECO_CELL = NOR2x1_ASAP7_75t_SL
+READY_PORT_INVERTER = INVx2_ASAP7_75t_SL
+READY_OFFER_INVERTER = INVx1_ASAP7_75t_SL
 
 # ECO routing
 # The router works in its incremental mode on the routed database: it routes

@@ -88,55 +88,103 @@ foreach net [$block getNets] {
   }
 }
 
-# Buffer the two ports of the reset gate
-# Sign-off's electrical check wants a buffer or pad between each switching
-# port and the logic, and on clean-11 it failed rst_n and setup_ready, whose
-# port nets meet control.ready_gate directly: flow/global_place.tcl leaves
-# them so, to keep the path between the two pins short (65.2 ps at the port
-# budgets, +20.5 ps at SS on clean-11's 8_eco). Here the rst_n net drives a
-# small buffer beside the gate, besides the reset's root buffer, and the
-# gate drives setup_ready through a buffer of its own. The two port nets and
-# the two new nets are do-not-touch, so that no repair lengthens the path.
+# Inverters at the two ports of the reset gate
+# Sign-off's electrical check wants a buffer or pad (an inverter counts as
+# a buffer) between each switching port and the logic, and on clean-11 it
+# failed rst_n and setup_ready, whose port nets meet control.ready_gate
+# directly: flow/global_place.tcl leaves them so, to keep the path between
+# the two pins short (65.2 ps at the port budgets, +20.5 ps at SS on
+# clean-11's 8_eco). A buffer at each side of the AND gate (trial
+# port-buffer-1, placement estimate on clean-11's 8_eco) took that path to
+# -16.9 ps, since each of the six stages costs about 11 ps at SS. Four
+# stages do it here: setup_ready = !!(NOR(!rst_n, !offer)), with an inverter
+# on the rst_n port net, the gate as a NOR2, and two inverters ahead of the
+# setup_ready port (trial port-buffer-2: +1.0 ps on the estimate). The
+# reset's root buffer, the other load of the rst_n port net, moves beside
+# the pin, so that its 20 um wire from the pin is driven by the root buffer
+# and not by the parent through the port. The port nets and the nets between
+# them are do-not-touch, so that no repair lengthens the path.
 set gate [$block findInst $::env(READY_GATE)]
 if {$gate eq "NULL"} {
   utl::error FLW 196 "eco9: no instance $::env(READY_GATE)"
 }
 set reset_net [[$block findBTerm rst_n] getNet]
 set ready_net [[$block findBTerm setup_ready] getNet]
-set gate_input [$gate findITerm A]
+set gate_reset [$gate findITerm A]
+set gate_offer [$gate findITerm B]
 set gate_output [$gate findITerm Y]
-if {[$gate_input getNet] ne $reset_net || [$gate_output getNet] ne $ready_net} {
+set offer_net [$gate_offer getNet]
+if {[$gate_reset getNet] ne $reset_net || [$gate_output getNet] ne $ready_net} {
   utl::error FLW 197 "eco9: $::env(READY_GATE) does not sit between the rst_n and setup_ready port nets"
 }
+set root {}
+foreach iterm [$reset_net getITerms] {
+  if {[$iterm getInst] ne $gate} {
+    lappend root [$iterm getInst]
+  }
+}
+if {[llength $root] != 1 || ![string match BUF* [[[lindex $root 0] getMaster] getName]]} {
+  utl::error FLW 198 "eco9: the rst_n port net has [llength $root] loads besides the gate, not the reset's root buffer alone"
+}
+set root [lindex $root 0]
 $reset_net setDoNotTouch 0
 $ready_net setDoNotTouch 0
+set reset_x [[[$block findBTerm rst_n] getBBox] xMin]
+set ready_x [[[$block findBTerm setup_ready] getBBox] xMin]
 lassign [$gate getLocation] gate_x gate_y
-proc port_buffer {cell name net_name} {
-  global block gate_x gate_y
+proc new_cell {cell name x} {
+  global block gate_y
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {
-    utl::error FLW 198 "eco9: no cell $cell"
+    utl::error FLW 199 "eco9: no cell $cell"
   }
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $net_name]
-  $buffer setLocation $gate_x $gate_y
-  $buffer setPlacementStatus PLACED
-  return [list $buffer $net]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $gate_y
+  $inst setPlacementStatus PLACED
+  return $inst
 }
-lassign [port_buffer $::env(RESET_PORT_BUFFER) rst_n_port_buffer rst_n_buffered] buffer net
-$gate_input disconnect
-[$buffer findITerm A] connect $reset_net
-[$buffer findITerm Y] connect $net
-$gate_input connect $net
-$net setDoNotTouch 1
-lassign [port_buffer $::env(READY_PORT_BUFFER) setup_ready_port_buffer setup_ready_gated] buffer net
+proc new_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setDoNotTouch 1
+  return $net
+}
+$gate_reset disconnect
+$gate_offer disconnect
 $gate_output disconnect
-$gate_output connect $net
-[$buffer findITerm A] connect $net
-[$buffer findITerm Y] connect $ready_net
-$net setDoNotTouch 1
+set gate_master [[ord::get_db] findMaster $::env(READY_GATE_ECO_CELL)]
+if {$gate_master eq "NULL" || ![$gate swapMaster $gate_master]} {
+  utl::error FLW 200 "eco9: $::env(READY_GATE) could not take $::env(READY_GATE_ECO_CELL)"
+}
+set reset_inverted [new_net rst_n_inverted]
+set inverter [new_cell $::env(READY_PORT_INVERTER) rst_n_port_inverter [expr {$reset_x - 300}]]
+[$inverter findITerm A] connect $reset_net
+[$inverter findITerm Y] connect $reset_inverted
+$gate_reset connect $reset_inverted
+set offer_inverted [new_net offer_inverted]
+set inverter [new_cell $::env(READY_OFFER_INVERTER) ready_offer_inverter $gate_x]
+[$inverter findITerm A] connect $offer_net
+[$inverter findITerm Y] connect $offer_inverted
+$gate_offer connect $offer_inverted
+set gated [new_net setup_ready_gated]
+$gate_output connect $gated
+set inverted [new_net setup_ready_inverted]
+set inverter [new_cell $::env(READY_OFFER_INVERTER) setup_ready_inverter $ready_x]
+[$inverter findITerm A] connect $gated
+[$inverter findITerm Y] connect $inverted
+set inverter [new_cell $::env(READY_PORT_INVERTER) setup_ready_port_inverter [expr {$ready_x + 300}]]
+[$inverter findITerm A] connect $inverted
+[$inverter findITerm Y] connect $ready_net
 $reset_net setDoNotTouch 1
 $ready_net setDoNotTouch 1
+set root_name [$root getName]
+set root_was [$root getLocation]
+set root_kept [$root isDoNotTouch]
+$root setDoNotTouch 0
+$root setLocation [expr {$reset_x + 400}] $gate_y
+$root setDoNotTouch $root_kept
+puts "eco9: $root_name moves from $root_was to [$root getLocation], beside the rst_n pin"
+set edited [list [$gate getName] $root_name]
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ROUTE_BUILD)/8_eco.spef
@@ -145,9 +193,9 @@ read_sdc $::env(FUNC_SDC)
 foreach {corner delay} {slow max fast min} {
   set paths [find_timing_paths -from [get_ports rst_n] -to [get_ports setup_ready] -path_delay $delay -corner $corner]
   if {[llength $paths] != 1} {
-    utl::error FLW 199 "eco9: no timed path from rst_n to setup_ready at $corner"
+    utl::error FLW 201 "eco9: no timed path from rst_n to setup_ready at $corner"
   }
-  puts [format "eco9: rst_n to setup_ready through the port buffers, %s %s slack %.1f ps, estimated" $corner \
+  puts [format "eco9: rst_n to setup_ready through the port inverters, %s %s slack %.1f ps, estimated" $corner \
     [expr {$delay eq "max" ? "setup" : "hold"}] [get_property [lindex $paths 0] slack]]
 }
 
@@ -219,7 +267,8 @@ report_slack "after hold repair, estimated"
 # only the new ones and the routes of the rest stay valid.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $cells [$inst getName]] && [lsearch -exact $edited [$inst getName]] < 0
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -235,7 +284,7 @@ set touched {}
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells $name]} {
+  if {![dict exists $cells $name] || [lsearch -exact $edited $name] >= 0} {
     incr changed
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
@@ -259,7 +308,7 @@ dict for {name net} $touched {
     incr cleared
   }
 }
-puts "eco9: $changed cells new, [dict size $touched] nets changed, $cleared of them lose their wires"
+puts "eco9: $changed cells new or edited, [dict size $touched] nets changed, $cleared of them lose their wires"
 
 # Hand the placement to the route (flow/eco_finish.tcl)
 global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
