@@ -25,3 +25,12 @@ module ICGx1_ASAP7_75t_SL (GCLK, CLK, ENA, SE);
 
   ICGx1_ASAP7_75t_L gate (.GCLK(GCLK), .CLK(CLK), .ENA(ENA), .SE(SE));
 endmodule
+
+// AND gate that holds setup_ready low while rst_n is low (control.ready_gate)
+module AND2x4_ASAP7_75t_L (Y, A, B);
+  output Y;
+  input A;
+  input B;
+
+  assign Y = A & B;
+endmodule
