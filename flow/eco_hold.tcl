@@ -144,11 +144,12 @@ proc new_cell {cell name x} {
   return $inst
 }
 proc new_net {name} {
-  global block
+  global block new_nets
   set net [odb::dbNet_create $block $name]
-  $net setDoNotTouch 1
+  lappend new_nets $net
   return $net
 }
+set new_nets {}
 $gate_reset disconnect
 $gate_offer disconnect
 $gate_output disconnect
@@ -175,8 +176,10 @@ set inverter [new_cell $::env(READY_OFFER_INVERTER) setup_ready_inverter $ready_
 set inverter [new_cell $::env(READY_PORT_INVERTER) setup_ready_port_inverter [expr {$ready_x + 300}]]
 [$inverter findITerm A] connect $inverted
 [$inverter findITerm Y] connect $ready_net
-$reset_net setDoNotTouch 1
-$ready_net setDoNotTouch 1
+# A do-not-touch net takes no new connection, so the marks come last
+foreach net [concat $new_nets [list $reset_net $ready_net]] {
+  $net setDoNotTouch 1
+}
 set root_name [$root getName]
 set root_was [$root getLocation]
 set root_kept [$root isDoNotTouch]
