@@ -147,7 +147,8 @@ link.
        and the reset drops the item.
      - high
      - ``setup_ready`` is the offer register gated by the ``rst_n`` pin in one
-       kit AND gate beside the pins. The path between the pins has 65.2 ps
+       kit AND gate, which the layout builds as four inverting stages with
+       an inverter at each port, beside the pins. The path between the pins has 65.2 ps
        (937.2 ps less 28 ps uncertainty, 469 ps in and 375 ps out) and is
        timed as one path through the block.
      - Bench run ``reset_edge``: ``rst_n`` falls 100 to 450 ps after an edge,

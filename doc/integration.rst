@@ -18,10 +18,10 @@ still know is listed under Open items at the end.
 
 The RTL after release 1.1 gates ``setup_ready`` with the ``rst_n`` pin (commit
 eeeccc5) and moves ``rst_n`` to the west end of the south row. The port
-table and the pin positions below are that commit's. Its layout, run
-clean-10, is not signed off, and no hand-off views have been built from it,
-so the views of release 1.1 still have the old pin order and the old
-``setup_ready``.
+table and the pin positions below are that commit's; the ECOs after it move
+no pin. Run clean-15 (commit d3c1a2d) signs its layout off with ``SIGNOFF
+PASS``, but no hand-off views have been built from it yet, so the views of
+release 1.1 still have the old pin order and the old ``setup_ready``.
 
 Hand-off views
 --------------
@@ -160,8 +160,8 @@ the state macros:
      - ``scan_out[0]`` to ``[7]``, the last at 212.124
 
 ``rst_n`` stands two pins from ``setup_ready``, and ``hresetn`` beside
-``ahb_readyout``, because each reaches that output through one gate (see
-Clocks and resets).
+``ahb_readyout``, because each reaches that output through a combinational
+path of a few cells (see Clocks and resets).
 
 Signals use M2 to M7 inside the block, and M8 and M9 carry its power grid
 alone. The parent must route no signal over the block on any layer. The setup
@@ -405,10 +405,14 @@ synchronizer.
 
 The path from ``rst_n`` to ``setup_ready`` is combinational too. With 469 ps
 in, 375 ps out and 28 ps of uncertainty it has 65.2 ps inside the block, and
-the parent must time it as one path through the block. It runs through one
-SLVT ``AND2x4`` beside the pins, with no buffer on either port net. On
-clean-10 it read +18.5 ps at SS after the tree stage (placement estimate);
-that run has no routed figure signed off yet (Open items).
+the parent must time it as one path through the block. In the layout it
+runs through four SLVT cells beside the pins: an inverter on the ``rst_n``
+port net, a ``NOR2x1`` of the inverted reset and the inverted offer
+(``control.ready_gate``, an ``AND2x4`` in the RTL), and two inverters ahead
+of the port; the hold ECO builds them (flow/eco_hold.tcl). The port net's
+other load, the reset's root buffer, sits beside the pin. On clean-15 the
+path has +8.3 ps at SS, +24.2 at TT and +33.2 at FF, the design's worst
+setup at each corner, and +16.3 ps of hold at FF.
 
 The path from ``hresetn`` to ``ahb_readyout`` is combinational. With both
 budgets at 1,125 ps and 75 ps of uncertainty it has 175 ps inside the block,
@@ -554,4 +558,6 @@ against 320 ps), and every register clock pin is within the clocks check's
   limit, inside the block; none is on a port.
 * Release 1.1 takes an item held on the setup link at the first edge at which
   ``rst_n`` is sampled low and then drops it. Commit eeeccc5 mends that, and
-  its layout is not yet signed off.
+  run clean-15 signs its layout off; its hand-off views are not built yet.
+  The path from ``rst_n`` to ``setup_ready`` has +8.3 ps at SS, and the
+  parent's budgets for the two pins leave nothing more.

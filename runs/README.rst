@@ -580,3 +580,83 @@ page named in the last column.
      - not run
      - not read
      - Routing, clean-10
+   * - eco-hold-1
+     - 35675b7 (trial, own session of the ECO script on clean-10's 6_final at 8 threads)
+     - shift hold repaired under the func constraints with the shift mode's hold terms first: 100 delay cells for 120 endpoints, none on wr_ready; estimate func setup +0.5 ps, shift hold +9.9 ps at FF
+     - +0.5 (estimate)
+     - 0 (estimate)
+     - +9.9 (FF, estimate)
+     - n/a
+     - not run
+     - not read
+     - Routing, clean-11
+   * - clean-11
+     - 35675b7 (build folder with clean-10's stages to 6_final)
+     - make signoff, routed ECO and threshold ECO redone: route 0 markers in 4,876 s, 7_eco -47.4 ps, 8_eco +10.0 ps; SIGNOFF FAIL: hold -3.4 ps at FF on three scan hops, port check on rst_n and setup_ready; macro-writes failed to build
+     - +10.0
+     - 0
+     - -3.4 (FF)
+     - 0
+     - routing, drc, lvs pass
+     - 10,425 (sign-off)
+     - Routing, clean-11
+   * - port-buffer-1
+     - ab67956 (trial, sessions on clean-11's 8_eco, placement estimate)
+     - a buffer on each side of the reset gate: rst_n to setup_ready -19.4 ps; with the root buffer behind the rst_n buffer -26.1 ps
+     - -19.4 (path)
+     - not read
+     - not read
+     - n/a
+     - not run
+     - not read
+     - Routing, hold ECO
+   * - clean-12
+     - ab67956 (build folder with clean-11's stages to 8_eco)
+     - make signoff with the hold ECO (9_eco): 3 delay cells, hold +6.3 ps at FF estimated; stopped in the ECO's route once clean-11's verdict showed the port check
+     - +10.0 (estimate)
+     - 0 (estimate)
+     - +6.3 (FF, estimate)
+     - not run
+     - not run
+     - not read
+     - Routing, hold ECO
+   * - clean-13
+     - e51c321 (build folder with clean-11's stages to 8_eco)
+     - hold ECO with a buffer on each side of the reset gate: rst_n to setup_ready -13.4 ps estimated; stopped in the ECO's repair
+     - -13.4 (path, estimate)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - Routing, hold ECO
+   * - port-buffer-2
+     - e51c321 (trial, sessions on clean-11's 8_eco, placement estimate)
+     - four inverting stages with an inverter at each port: +1.0 ps; with the root buffer moved beside the pin +7.5 ps (reset tree 13 ps worse)
+     - +7.5 (path)
+     - not read
+     - not read
+     - n/a
+     - not run
+     - not read
+     - Routing, hold ECO
+   * - clean-14
+     - 0989816 (build folder with clean-11's stages to 8_eco)
+     - hold ECO with the four-stage reset gate: stopped after six minutes with ODB-0373, a net marked do-not-touch before its pins were connected
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - Routing, hold ECO
+   * - clean-15
+     - d3c1a2d (build folder with clean-11's stages to 8_eco)
+     - make signoff with the hold ECO (9_eco): 3 delay cells and the four-stage reset gate, route 0 markers in 3,933 s; SIGNOFF PASS, 28 classes pass, every project check passes
+     - +8.3
+     - 0
+     - +5.8 (FF)
+     - 0
+     - routing, drc, lvs pass
+     - 10,426 (sign-off)
+     - Routing, hold ECO

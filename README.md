@@ -27,27 +27,49 @@ control logic, one survivor listed in the Verification page).
 The path between the two pins has 65.2 ps at the port budgets (937.2 ps less
 28 ps of uncertainty, 469 ps in, 375 ps out). `rst_n` moves to the west end
 of the south row, two pins from `setup_ready`, and flow/global_place.tcl
-keeps both port nets free of buffers. The path reads +18.5 ps at SS after
-the tree stage of run clean-10 (placement estimate).
+keeps both port nets free of buffers. Sign-off's electrical check, though,
+wants a buffer or an inverter at each port, so the hold ECO (9_eco) builds
+the gate as four inverting stages with an inverter at each port and moves
+the reset's root buffer beside the pin; its estimate read +5.2 ps at SS
+for the path, and clean-15 signs it off at +8.3 ps (runs/Routing, section Hold ECO and the reset gate's port
+cells).
 
-**The design at eeeccc5 is not signed off.** Run clean-10, `make signoff`
-on a clean clone of eeeccc5 with an empty build folder, reached 6_final at
--29.2 ps of setup at SS (clean-9: -52.6). Its routed ECO's shift-mode hold
-repair then put a 107.6 ps delay cell on `wr_ready` ahead of its port
-buffer, with 83 more on other input ports, and its own estimate after the
-repairs read -85.7 ps of setup at SS (TNS -14.5 ns). The run was stopped at
-15:22 in the ECO's route, after 4 h 26 min, since no later stage could
-recover that, and no verdict came of it (runs/Routing, section
-Clean-10). The ECO has to keep such delay cells off the port nets of inputs
-that are critical in func mode; no fix is built. The reset tree, which now
-starts at the west end, was the worst before the route (-54.2 ps after the
-tree stage, all from `rst_n`), and the route stage's repair took the
-design's worst path to -41.3 ps.
+**The design at commit d3c1a2d is signed off: `SIGNOFF PASS`** (run
+clean-15). The runs after release 1.1:
 
-Documents describe the design at eeeccc5. The integration notes' pin table
-is that commit's, while the clock, power and hand-off figures are still
-release 1.1's, whose views keep the old pin order and the old
-`setup_ready`.
+- Clean-10 (eeeccc5, empty build folder) was stopped in the routed ECO,
+  whose shift-mode hold repair had put a 107.6 ps delay cell on `wr_ready`
+  ahead of its port buffer (estimate -85.7 ps of setup at SS).
+- Clean-11 (35675b7) redid the routed ECO and what follows on clean-10's
+  6_final. The ECO now repairs shift hold under the func constraints first,
+  so that no delay cell costs func setup. Its verdict was **`SIGNOFF
+  FAIL`**: setup met (+10.0 ps at SS), but three scan hops missed hold at FF
+  (-3.4 ps at worst, -2.1 ps at TT) after the ECO's route, and the port
+  check failed `rst_n` and `setup_ready`, whose nets met the AND gate with
+  no buffer. `make macro-writes` failed to build for want of a model of the
+  gate (mended in 0e5eb5a).
+- Clean-15 (d3c1a2d) is `make signoff` in a build folder that held
+  clean-11's stages to 8_eco, whose inputs are unchanged since; make redid
+  the hold ECO (3 delay cells and the four-stage reset gate, route 0
+  markers) and everything after it, and the one command ended in
+  **`SIGNOFF PASS`**: 28 classes pass (frozen, antenna, rebuilt, levels,
+  faults and record not applicable), the pending list holds no row, and
+  every project check passes (runs/Routing, sections Clean-11 and Hold ECO
+  and the reset gate's port cells).
+
+Clean-15's figures: setup +8.3 ps at SS, +24.2 at TT, +33.2 at FF (each on
+`rst_n` to `setup_ready`; the worst register path has +10.0 ps at SS);
+hold +5.8 ps at FF, +12.3 at TT, +16.9 at SS, in both modes; worst slew
+301.2 ps at SS; register clock slew 42.1 ps at TT; 54.7 mW at TT; static
+drop 1.67% on VSS and 1.31% on VDD; 100% of lines and branches; mutants
+30 of 30 and 19 of 20 in control. Its stages to 6_final are clean-10's
+(eeeccc5, empty build folder) and its routed and threshold ECOs clean-11's;
+a `make signoff` from an empty build folder at this commit has not been run
+(about 7 h on this machine). No `signoff run --release` and no `make
+handoff` have been run on its views, so no release is tagged, and the hand-off
+views are still release 1.1's, with the old pin order and the old
+`setup_ready`. The integration notes' pin table is eeeccc5's (the ECOs move
+no pin); their clock, power and hand-off figures are still release 1.1's.
 
 ## Release 1.1
 
@@ -148,7 +170,9 @@ report, a review or a failing test.
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the
 specification's uncertainty, hold at the fast corner too. Each row names the
-run and the commit that gave it. Run clean-9's figures are those of its
+run and the commit that gave it. The rows are release 1.1's; run clean-15
+(d3c1a2d, the design after it, `SIGNOFF PASS`) gives the figures in After
+release 1.1 above. Run clean-9's figures are those of its
 whole sign-off run, `make signoff` from an empty build folder at commit
 681d26f (runs/Routing, section Clean-9).
 
@@ -191,6 +215,10 @@ this single level, which has no partition.
 
 ## What is closed and what is open
 
+Closed on clean-15 (commit d3c1a2d, `SIGNOFF PASS`), the design with
+`setup_ready` gated by `rst_n`: the same list as below, with every project
+check passing on its 9_eco views.
+
 Closed on clean-9 (release 1.1, `SIGNOFF PASS`): setup and hold at every
 corner in both modes, register clock slew, slew, capacitance and fanout at
 every pin, routing with no marker, fill, the GDS, the deck and LVS, static
@@ -230,13 +258,20 @@ Open, with the best figures (none fails a check of the sign-off):
 - The specification's limits give the scan ports a budget in shift alone. The
   project adds its own func budget of half the chain clock's period.
 - Release 1.1 takes and then drops an item held on the setup link at the
-  first edge of `rst_n`. Commit eeeccc5 mends it, and its layout is not
-  signed off (After release 1.1, above): run clean-10's routed ECO broke
-  setup with delay cells ahead of input port buffers.
+  first edge of `rst_n`. Commit eeeccc5 mends it, and run clean-15 signs
+  off the mended design at d3c1a2d (After release 1.1, above); no release
+  run, no hand-off views and no run from an empty build folder exist for it
+  yet.
+- The path from `rst_n` to `setup_ready` is the design's worst at SS
+  (+8.3 ps), with four inverting stages of about 11 ps each between two
+  port budgets that leave 65.2 ps.
+- The threshold ECO's own session read -1,122.4 ps of setup after its
+  swaps on clean-11, which its new extraction and sign-off did not repeat;
+  the cause was not looked into.
 - The mutant `!clear_start` stuck at 1 in `control.offer` survives. It lets
   one more item in at the edge after the core sees a CLEAR request, which the
   specification's 24-edge notice window allows (Verification, Not tested).
-- The cell count is 66,998 at synthesis against the plan's estimate of about
+- The cell count is 67,154 at synthesis (66,998 at release 1.1) against the plan's estimate of about
   46,000, mostly in the 16-entry output queue and the merger's shifters; the
   Plan's section on size gives the breakdown and what LANES 4 would remove.
 
@@ -257,9 +292,9 @@ It runs the model's self-test, `signoff run signoff/plane_compressor.toml
 --only lock,design,bench,coverage,mutants`, synthesis with the withdrawn-shape check,
 the flow through placement with `signoff run --early` on the placed database
 and the floorplan check, and the floorplan check's own bad cases. `.ci/run`
-calls it. It passed in 1,837 s on a clean clone of commit b59a4b5 (the
-mended RTL and its records) with an empty HOME; the commit after it changes
-records alone.
+calls it. It passed in 2,067 s on a clean clone of commit d3c1a2d (the
+hold ECO and the reset gate's model) with an empty HOME; the commits after
+it change records and documents only.
 
 ## Full build and sign-off
 
@@ -267,7 +302,7 @@ records alone.
 make signoff
 ```
 
-It rebuilds everything from a clean checkout to the threshold ECO's GDS, then
+It rebuilds everything from a clean checkout to the hold ECO's GDS, then
 runs the whole `signoff run signoff/plane_compressor.toml` (both modes, slow,
 typical and fast corners) beside the project's own checks: the withdrawn-shape
 proof on the placed, routed and final databases, the final netlist and the
@@ -295,7 +330,12 @@ flow/eco_threshold.tcl) then swaps the cells of the paths that the routed ECO
 leaves within 8 ps of setup at SS to their SLVT twins, which differ only in
 the threshold implant, and writes new views and a new extraction with no
 wire changed; it stops if a twin's pins or metal differ or if hold falls
-below zero.
+below zero. The hold ECO (9_eco, flow/eco_hold.tcl) repairs hold in both
+modes to 6 ps on the threshold ECO's extraction, with func setup kept at 5
+ps, and builds the reset gate's port cells (an inverter at each of `rst_n`
+and `setup_ready`, the gate as a NOR2 of the inverted reset and the
+inverted offer, and the reset's root buffer beside the pin), then routes
+the changed nets as the routed ECO does. Its views are the final ones.
 
 Each stage runs on 14 threads, since `make signoff` runs them one at a time,
 and repeats its result at that count. Each stage also writes beside its
@@ -418,7 +458,7 @@ is left in any view.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| sim/ | Simulation models of the macro and the clock-gate cell |
+| sim/ | Simulation models of the macro, the clock-gate cell and the reset gate |
 | tb/ | The testbench |
 | model/ | Reference model and its self-test |
 | tests/cases/ | Vector files and bad inputs, with their generators |
