@@ -280,6 +280,57 @@ module plane_compressor_tb;
       if (last) reset_bin(bin);
       return item;
     endfunction
+
+    // Items of an exact packed length, built from residuals first and then widths of up
+    // to 24 bits. Width 1 needs a difference of -1 and is never chosen, so a length that
+    // leaves one spare bit cannot be built and the caller must check the result.
+    function logic [399:0] make_sized(int bin, int length, bit last);
+      logic [399:0] item;
+      int           groups;
+      int           spare;
+      int           residuals;
+      int           width;
+      int           predicted;
+      int           new_exponent;
+      int           previous;
+      int           difference;
+      logic [22:0]  new_mantissa;
+
+      // Three coefficients a group, each of 7 to 40 bits
+      groups = 0;
+      while (groups < 4 && length - 5 > 120 * groups) groups++;
+      spare = length - 5 - 21 * groups;
+      residuals = spare / 9;
+      if (residuals > 3 * groups) residuals = 3 * groups;
+      spare -= 9 * residuals;
+
+      item = numbers.bits();
+      for (int i = 0; i < 3 * groups; i++) begin
+        predicted = clamp(int'(exponent[bin][i]) + int'($signed(step[bin][i])));
+        new_exponent = predicted;
+        if (i < residuals) new_exponent = (predicted < 255) ? predicted + 1 : predicted - 1;
+
+        width = (spare > 24) ? 24 : spare;
+        if (spare - width == 1) width--;
+        spare -= width;
+        previous = int'(mantissa[bin][i]);
+        difference = (width == 0) ? 0 : (width == 1) ? -1 : 1 << (width - 2);
+        if (previous + difference > (1 << 23) - 1) difference = -difference - 1;
+        new_mantissa = 23'(previous + difference);
+
+        item[32*i +: 32] = {sign[bin][i], 8'(new_exponent), new_mantissa};
+        step[bin][i] = 9'(new_exponent - int'(exponent[bin][i]));
+        exponent[bin][i] = 8'(new_exponent);
+        mantissa[bin][i] = new_mantissa;
+      end
+
+      item[391:384] = 8'(bin);
+      item[395:392] = 4'((1 << groups) - 1);
+      item[396] = last;
+      item[399:397] = 3'b000;
+      if (last) reset_bin(bin);
+      return item;
+    endfunction
   endclass
 
   class compression_model;
@@ -486,6 +537,24 @@ module plane_compressor_tb;
     generator.reset();
   endfunction
 
+  function automatic logic [399:0] make_sized_item(int bin, int length, bit last);
+    predictor_t   previous;
+    predictor_t   next;
+    logic [511:0] record;
+    logic [399:0] item;
+    int           built;
+    for (int i = 0; i < 12; i++) begin
+      previous.exponent[i] = generator.exponent[bin][i];
+      previous.step[i] = generator.step[bin][i];
+      previous.mantissa[i] = generator.mantissa[bin][i];
+    end
+    item = generator.make_sized(bin, length, last);
+    model.encode(item, previous, next, record, built);
+    if (built != length)
+      fail($sformatf("bench error: an item of %0d bits to bin %0d packs to %0d bits", length, bin, built));
+    return item;
+  endfunction
+
   int recent_bins [3] = '{0, 1, 2};
 
 
@@ -509,6 +578,7 @@ module plane_compressor_tb;
   longint  phase_first [16];
   longint  phase_last [16];
   int      phase_count [16];
+  longint  phase_widest [16];
 
   // Reset control of the core side
   longint  core_reset_start = -1;
@@ -672,6 +742,8 @@ module plane_compressor_tb;
           last_accept_edge = clk_edge;
           if (taken.phase > 0) begin
             if (phase_count[taken.phase] == 0) phase_first[taken.phase] = clk_edge;
+            else if (clk_edge - phase_last[taken.phase] > phase_widest[taken.phase])
+              phase_widest[taken.phase] = clk_edge - phase_last[taken.phase];
             phase_last[taken.phase] = clk_edge;
             phase_count[taken.phase]++;
           end
@@ -1407,6 +1479,7 @@ module plane_compressor_tb;
       phase_first[i] = 0;
       phase_last[i] = 0;
       phase_count[i] = 0;
+      phase_widest[i] = 0;
     end
   endfunction
 
@@ -1552,6 +1625,8 @@ module plane_compressor_tb;
     real lengths_interval;
     real header_interval;
     real long_interval;
+    real groups_interval;
+    longint words_before;
     configure(random_base(), 32'h0000_8000);
     note("items of about 60 and 450 bits at full rate");
     push_items(400, STYLE_SHORT_LONG, -1, 0, 0, 0, 1);
@@ -1572,6 +1647,28 @@ module plane_compressor_tb;
     end
     wait_quiet();
     note($sformatf("mixed runs: mean interval %0.3f", phase_interval(3)));
+
+    // Every group of eight items packs to 7 words, 224 bits an item against the 256 allowed.
+    // The 485-bit item of group g goes to bin 3g, where the group before left 33 bits,
+    // and the 200-bit items rotate through bins 128 to 255.
+    note("groups of 485-, 200- and 33-bit items at full rate");
+    configure(random_base(), 32'h0000_8000);
+    words_before = transfer_total;
+    push_item(make_sized_item(0, 33, 1'b0), 0, 0);
+    for (int group = 0; group < 40; group++) begin
+      push_item(make_sized_item(3 * group, 485, 1'b1), 0, 5);
+      for (int i = 0; i < 4; i++) push_item(make_sized_item(128 + (4 * group + i) % 128, 200, 1'b1), 0, 5);
+      for (int i = 1; i <= 3; i++) push_item(make_sized_item(3 * group + i, 33, 1'b0), 0, 5);
+    end
+    wait_quiet();
+    groups_interval = phase_interval(5);
+    note($sformatf("485-, 200- and 33-bit groups: %0d items, %0d words, mean interval %0.3f, largest %0d",
+                   phase_count[5], transfer_total - words_before, groups_interval, phase_widest[5]));
+    if (transfer_total - words_before != 280)
+      fail($sformatf("bench error: the 40 groups wrote %0d words, not 280", transfer_total - words_before));
+    if (phase_widest[5] != 2)
+      fail($sformatf("groups taken at a mean interval of %0.3f with a largest of %0d edges, where every interval must be 2",
+                     groups_interval, phase_widest[5]));
 
     // Each bin takes 1,025 last items into a region of 1,024 words, so ITEMS and WORDS
     // pass 2**18 and every bin drops its last word.
