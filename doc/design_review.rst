@@ -35,14 +35,16 @@ link.
        write-enable mux.
      - Bench run ``random_bins``
    * - 3
-     - ``setup_ready`` is decided a cycle ahead, so three or four items hold
-       reservations. Two-word items or runs of last items need 13 to 15 queue
-       entries against 12, and the accept interval rises above 2.
+     - ``setup_ready`` is decided a cycle ahead, so three unresolved items
+       hold up to nine words when the next is decided. With the words waiting
+       for the write link, runs of last items need 13 to 15 queue entries
+       against 12, and the accept interval rises above 2.
      - high
-     - 16-entry output queue. It keeps one item every two cycles for items
-       of up to two words and for the bursts of three-word items that the
-       Plan derives (Output queue). A longer run slows toward the write
-       link's rate.
+     - 16-entry output queue. The offer is made when the count that the edge
+       before the accept loads is 13 or less. Items of up to two words run at
+       one item every two cycles in any order, and three-word items do in the
+       cases that the Plan gives (Output queue). Six or more three-word items
+       in a row slow toward the write link's rate.
      - Bench run ``lengths``, which prints the interval of each phase
    * - 4
      - Words entered the queue at A+9 and left one a cycle, so the second word

@@ -142,18 +142,35 @@ flight, cover the next item's worst case of three words. An item reserves its
 worst case at accept and releases the surplus at the offset stage, once its
 word count is known.
 
-At full rate with ``wr_ready`` high, three unresolved items reserve up to nine
-words (all last) and the next item needs three, which leaves four of the
-sixteen entries for words waiting to leave. The write link takes one word a
-cycle, two for every item, so items of up to two words run at one item every
-two cycles for any length of run. Each three-word item adds one word to the
-wait, so a burst of up to four three-word items in a row is absorbed at full
-rate, provided the shorter items after it have drained the wait before the
-next burst. A longer run slows the accepts toward the write link's own rate,
-one three-word item every three cycles. The requirements' average of under
-256 bits an item names no window, so the full rate holds where no more than
-four three-word items come in a row and the shorter items between such bursts
-drain the wait.
+At full rate with ``wr_ready`` high, the offer for the accept at edge E is
+decided at edge E-1 from the count that this edge loads. The count holds every
+word waiting for the write link and the reservations of the items accepted at
+E-2, E-4 and E-6, since the item accepted at E-8 gives back its surplus at
+E-1. An item reserves three words if last, else two, for the seven edges from
+its accept to its offset stage, whatever it writes. It then holds only the
+words it writes, each until the write link takes it. The offer is made when
+the count is 13 or less, so three unresolved last items hold nine words, the
+next item needs three and four entries are left for waiting words.
+
+The write link takes one word a cycle, two in each accept interval. A
+three-word item therefore leaves one word waiting, an item of one word drains
+one and an item of no word drains two. The accepts stay at one item every two
+cycles in these cases:
+
+- Items of up to two words, in any order and for any length of run.
+- A three-word item, when an item of at most one word comes before the next
+  three-word item.
+- Two three-word items in a row, when two items of at most one word, or one
+  item of no word, come before the next three-word item.
+- Three or four three-word items in a row, when the next two items are not
+  last and write no word, and five in a row when the next three are so.
+
+In other mixes the count decides. A burst of three or more three-word items
+followed only by last items loses one accept slot, because their reservations
+of three words meet the longest wait. Six or more in a row slow the accepts
+toward the write link's rate of one three-word item every three cycles. The
+requirements' average of under 256 bits an item names no window, so the full
+rate is given for the cases above.
 
 Clear
 -----

@@ -167,11 +167,14 @@ Runs
    * - ``lengths``
      - 400 items of about 60 and about 450 bits, then 400 header-only last
        items, then runs of four 485-bit items and eight header-only last items.
-       Then a long run of 262,400 header-only last items at full rate, 1,025
+       Then 40 groups of a 485-bit last item that completes three words, four
+       200-bit last items and three 33-bit items, 224 bits an item. Then a
+       long run of 262,400 header-only last items at full rate, 1,025
        to each bin in a new random order every 256 items, after a clear that
        gives each bin 1,024 words.
      - Fails if the mean accept interval of the first two phases or of the
-       long run exceeds 2.0. After the long run ``ITEMS`` and ``WORDS`` are
+       long run exceeds 2.0, or if any accept of the groups comes more than
+       two edges after the one before. After the long run ``ITEMS`` and ``WORDS`` are
        past 2**18 and every bin has dropped one word, and all three counters
        must match the model. Prints ``lengths_interval_cycles`` and
        ``header_last_interval_cycles``.

@@ -28,9 +28,11 @@ module pc_control (
   end
 
   // Take no item at an edge where rst_n is sampled low. The gate is a kit
-  // cell, so that the path from the rst_n pin stays one gate long within the
-  // 65 ps that the port budgets leave. Inside, the edge resets every stage,
-  // so accept need not wait for rst_n.
+  // cell, so that the layout can keep the path from the rst_n pin within the
+  // 65 ps that the port budgets leave. The routed layout builds it as four
+  // inverting stages, an inverter at each port and a NOR2 between them,
+  // because each port must meet a buffer. Inside, the edge resets every
+  // stage, so accept need not wait for rst_n.
   AND2x4_ASAP7_75t_L ready_gate (
     .A (rst_n),
     .B (offer),
@@ -68,12 +70,19 @@ module pc_control (
       committed <= word_taken ? kept_less_one : kept;
   end
 
-  // Raise the offer ahead of an accept edge when the next item's words fit
+  // Raise the offer ahead of an accept edge when the next item's words fit.
+  // Compare the count that this edge loads, not the one it replaces, since
+  // the older count still holds the word leaving now and the reservation
+  // that the offset stage gives back now.
+  logic fits;
+
+  assign fits = word_taken ? (kept_less_one <= 5'd13) : (kept <= 5'd13);
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       offer <= 1'b0;
     else
-      offer <= !phase && configured && !clear_busy && !clear_start && committed <= 5'd13;
+      offer <= !phase && configured && !clear_busy && !clear_start && fits;
   end
 
   // Check the credits
