@@ -52,8 +52,9 @@ set_output_delay {*}$core -max 470 [get_ports {wr_valid wr_addr[*] wr_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {wr_valid wr_addr[*] wr_data[*]}]
 
 # Core reset
-# It also reaches setup_ready through one gate, which leaves that path
-# 65.2 ps between this budget and the setup link's.
+# It also reaches setup_ready through the ready gate, four inverting stages
+# in the routed layout, which leaves that path 65.2 ps between this budget
+# and the setup link's.
 set_input_delay {*}$core -max 469 [get_ports rst_n]
 set_input_delay {*}$core -min 20 [get_ports rst_n]
 

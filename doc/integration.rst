@@ -16,12 +16,12 @@ come from run route-3-eco where it is named; it has the same outline, pins,
 constraints and scan chains, and is not signed off. What the parent should
 still know is listed under Open items at the end.
 
-The RTL after release 1.1 gates ``setup_ready`` with the ``rst_n`` pin (commit
-eeeccc5) and moves ``rst_n`` to the west end of the south row. The port
-table and the pin positions below are that commit's; the ECOs after it move
-no pin. Run clean-15 (commit d3c1a2d) signs its layout off with ``SIGNOFF
-PASS``, but no hand-off views have been built from it yet, so the views of
-release 1.1 still have the old pin order and the old ``setup_ready``.
+The RTL after release 1.1 gates ``setup_ready`` with the ``rst_n`` pin, moves
+``rst_n`` to the west end of the south row, and decides each accept from the
+credit count of the edge before it. The port table and the pin positions
+below are those of the current flow, and the ECOs move no pin. No hand-off
+views of that design have been built yet, so the views of release 1.1 still
+have the old pin order, the old ``setup_ready`` and the old accept decision.
 
 Hand-off views
 --------------
@@ -557,7 +557,10 @@ against 320 ps), and every register clock pin is within the clocks check's
 * The worst slew pins have 2.4 ps (FF) and 2.6 ps (SS) under the 320 ps
   limit, inside the block; none is on a port.
 * Release 1.1 takes an item held on the setup link at the first edge at which
-  ``rst_n`` is sampled low and then drops it. Commit eeeccc5 mends that, and
-  run clean-15 signs its layout off; its hand-off views are not built yet.
-  The path from ``rst_n`` to ``setup_ready`` has +8.3 ps at SS, and the
-  parent's budgets for the two pins leave nothing more.
+  ``rst_n`` is sampled low and then drops it, and it stalls some mixes of
+  items under 256 bits an item, because its accept decision reads the credit
+  count one edge late. The RTL mends both, and no hand-off views of the
+  mended design are built yet. On the last layout signed off (clean-15,
+  without the credit mend) the path from ``rst_n`` to ``setup_ready`` has
+  +8.3 ps at SS, and the parent's budgets for the two pins leave nothing
+  more.

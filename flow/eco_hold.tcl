@@ -90,16 +90,14 @@ foreach net [$block getNets] {
 
 # Inverters at the two ports of the reset gate
 # Sign-off's electrical check wants a buffer or pad (an inverter counts as
-# a buffer) between each switching port and the logic, and on clean-11 it
-# failed rst_n and setup_ready, whose port nets meet control.ready_gate
-# directly: flow/global_place.tcl leaves them so, to keep the path between
-# the two pins short (65.2 ps at the port budgets, +20.5 ps at SS on
-# clean-11's 8_eco). A buffer at each side of the AND gate (trial
-# port-buffer-1, placement estimate on clean-11's 8_eco) took that path to
-# -16.9 ps, since each of the six stages costs about 11 ps at SS. Four
-# stages do it here: setup_ready = !!(NOR(!rst_n, !offer)), with an inverter
-# on the rst_n port net, the gate as a NOR2, and two inverters ahead of the
-# setup_ready port (trial port-buffer-2: +1.0 ps on the estimate). The
+# a buffer) between each switching port and the logic. Up to here the port
+# nets of rst_n and setup_ready meet control.ready_gate directly, because
+# flow/global_place.tcl keeps the path between the two pins short (65.2 ps
+# at the port budgets). A buffer at each side of the AND gate would make six
+# stages of about 11 ps each at SS, too slow for that. Four stages do it here:
+# setup_ready = !!(NOR(!rst_n, !offer)), with an inverter on the rst_n port
+# net, the gate as a NOR2, and two inverters ahead of the setup_ready port
+# (Routing, "Hold ECO and the reset gate's port cells"). The
 # reset's root buffer, the other load of the rst_n port net, moves beside
 # the pin, so that its 20 um wire from the pin is driven by the root buffer
 # and not by the parent through the port. The port nets and the nets between

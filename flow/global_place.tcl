@@ -23,12 +23,13 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Keep rst_n one gate from setup_ready
-# The port budgets leave 65 ps between the two pins. The gate takes its SLVT
-# twin, the reset's other loads move behind a root buffer, and both port nets
-# are kept from port buffering and repair, which would otherwise put buffers
+# Keep rst_n close to setup_ready
+# The port budgets leave 65 ps between the two pins. The RTL's AND gate takes
+# its SLVT twin, the reset's other loads move behind a root buffer, and both
+# port nets are kept from port buffering and repair, which would put buffers
 # on that path. The gate itself stays free, since a fixed gate stops the
-# buffering of its other input's net (RSZ-3006).
+# buffering of its other input's net (RSZ-3006). The hold ECO later adds an
+# inverter at each port and makes the gate a NOR2 between them.
 set ready_gate [get_cells $::env(READY_GATE)]
 replace_cell $ready_gate $::env(READY_GATE_CELL)
 set reset_loads {}

@@ -16,7 +16,7 @@ proc bits {bus first last} {
 
 # South edge, west to east
 # rst_n stands at the west end, two pins from setup_ready, since it reaches
-# that output through one gate within 65 ps of the two port budgets.
+# that output through the ready gate within 65 ps of the two port budgets.
 set south [list rst_n setup_valid setup_ready {*}[bits setup_data 384 396]]
 for {set component 0} {$component < 4} {incr component} {
   for {set bit 0} {$bit < 32} {incr bit} {

@@ -12,64 +12,32 @@ fabric clock holds the region settings, counters and overflow interrupt.
 
 ![Clock wires, cells and macros of run clean-9's final layout (8_eco, commit 681d26f, release 1.1)](runs/plane_compressor_final_layout.png)
 
-## After release 1.1: setup_ready and rst_n
+## Since release 1.1
 
-Release 1.1 takes an item held on the setup link at the first edge at which
-`rst_n` is sampled low, and the reset then drops it, against the
-requirement that no port accepts a transfer while the logic behind it is in
-reset. Commit eeeccc5 mends that: `setup_ready` is the offer register gated
-by the `rst_n` pin in one kit AND gate beside the pins (Design review, row
-15). The bench's `reset_edge` run (39bf07f) fails on the RTL before the mend
-and passes on it, and sign-off's bench, coverage and mutants checks pass on
-the mended RTL (100% of lines and branches; 30 of 30 mutants and 19 of 20 in
-control logic, one survivor listed in the Verification page).
+The RTL has two mends since release 1.1.
 
-The path between the two pins has 65.2 ps at the port budgets (937.2 ps less
-28 ps of uncertainty, 469 ps in, 375 ps out). `rst_n` moves to the west end
-of the south row, two pins from `setup_ready`, and flow/global_place.tcl
-keeps both port nets free of buffers. Sign-off's electrical check, though,
-wants a buffer or an inverter at each port, so the hold ECO (9_eco) builds
-the gate as four inverting stages with an inverter at each port and moves
-the reset's root buffer beside the pin; its estimate read +5.2 ps at SS
-for the path, and clean-15 signs it off at +8.3 ps (runs/Routing, section Hold ECO and the reset gate's port
-cells).
+- `setup_ready` is the offer register gated by the `rst_n` pin, so that no
+  item is taken at an edge where `rst_n` is sampled low (Design review, row
+  15; bench run `reset_edge`). The path between the two pins has 65.2 ps at
+  the port budgets (937.2 ps less 28 ps of uncertainty, 469 ps in, 375 ps
+  out), and `rst_n` stands two pins from `setup_ready`. The layout builds
+  the gate as four inverting stages, with an inverter at each port and a
+  NOR2 between them, in the hold ECO (9_eco), and the reset's root buffer
+  sits beside the pin.
+- The offer compares the credit count that the edge before the accept
+  loads, so that the decision sees the three unresolved items that the
+  queue is sized for (Plan, Output queue; Design review, row 3). The
+  bench's `lengths` run checks that a stream of one three-word item, four
+  last items of one word and three items of no word, 224 bits an item, is
+  taken at exactly two edges between accepts.
 
-**The design at commit d3c1a2d is signed off: `SIGNOFF PASS`** (run
-clean-15). The runs after release 1.1:
-
-- Clean-10 (eeeccc5, empty build folder) was stopped in the routed ECO,
-  whose shift-mode hold repair had put a 107.6 ps delay cell on `wr_ready`
-  ahead of its port buffer (estimate -85.7 ps of setup at SS).
-- Clean-11 (35675b7) redid the routed ECO and what follows on clean-10's
-  6_final. The ECO now repairs shift hold under the func constraints first,
-  so that no delay cell costs func setup. Its verdict was **`SIGNOFF
-  FAIL`**: setup met (+10.0 ps at SS), but three scan hops missed hold at FF
-  (-3.4 ps at worst, -2.1 ps at TT) after the ECO's route, and the port
-  check failed `rst_n` and `setup_ready`, whose nets met the AND gate with
-  no buffer. `make macro-writes` failed to build for want of a model of the
-  gate (mended in 0e5eb5a).
-- Clean-15 (d3c1a2d) is `make signoff` in a build folder that held
-  clean-11's stages to 8_eco, whose inputs are unchanged since; make redid
-  the hold ECO (3 delay cells and the four-stage reset gate, route 0
-  markers) and everything after it, and the one command ended in
-  **`SIGNOFF PASS`**: 28 classes pass (frozen, antenna, rebuilt, levels,
-  faults and record not applicable), the pending list holds no row, and
-  every project check passes (runs/Routing, sections Clean-11 and Hold ECO
-  and the reset gate's port cells).
-
-Clean-15's figures: setup +8.3 ps at SS, +24.2 at TT, +33.2 at FF (each on
-`rst_n` to `setup_ready`; the worst register path has +10.0 ps at SS);
-hold +5.8 ps at FF, +12.3 at TT, +16.9 at SS, in both modes; worst slew
-301.2 ps at SS; register clock slew 42.1 ps at TT; 54.7 mW at TT; static
-drop 1.67% on VSS and 1.31% on VDD; 100% of lines and branches; mutants
-30 of 30 and 19 of 20 in control. Its stages to 6_final are clean-10's
-(eeeccc5, empty build folder) and its routed and threshold ECOs clean-11's;
-a `make signoff` from an empty build folder at this commit has not been run
-(about 7 h on this machine). No `signoff run --release` and no `make
-handoff` have been run on its views, so no release is tagged, and the hand-off
-views are still release 1.1's, with the old pin order and the old
-`setup_ready`. The integration notes' pin table is eeeccc5's (the ECOs move
-no pin); their clock, power and hand-off figures are still release 1.1's.
+The last layout signed off is commit d3c1a2d's (run clean-15, `SIGNOFF
+PASS`; runs/signoff.csv), which has the first mend and not the second, and
+whose stages up to 8_eco were built at earlier commits. The design with
+both mends (from commit 52d09c6) is laid out by run clean-16, `make signoff`
+on a clean clone with an empty build folder, which had not ended when this
+was written. No release is tagged after 1.1, and the hand-off views are
+release 1.1's, with the old pin order.
 
 ## Release 1.1
 
@@ -170,10 +138,10 @@ report, a review or a failing test.
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the
 specification's uncertainty, hold at the fast corner too. Each row names the
-run and the commit that gave it. The rows are release 1.1's; run clean-15
-(d3c1a2d, the design after it, `SIGNOFF PASS`) gives the figures in After
-release 1.1 above. Run clean-9's figures are those of its
-whole sign-off run, `make signoff` from an empty build folder at commit
+run and the commit that gave it. The rows are release 1.1's, since no
+layout of the design with both mends has ended yet (Since release 1.1,
+above); run clean-15's figures are in runs/signoff.csv. Run clean-9's
+figures are those of its whole sign-off run, `make signoff` from an empty build folder at commit
 681d26f (runs/Routing, section Clean-9).
 
 | Target | Specification | Measured | Run |
@@ -216,8 +184,8 @@ this single level, which has no partition.
 ## What is closed and what is open
 
 Closed on clean-15 (commit d3c1a2d, `SIGNOFF PASS`), the design with
-`setup_ready` gated by `rst_n`: the same list as below, with every project
-check passing on its 9_eco views.
+`setup_ready` gated by `rst_n` and the older credit decision: the same list
+as below, with every project check passing on its 9_eco views.
 
 Closed on clean-9 (release 1.1, `SIGNOFF PASS`): setup and hold at every
 corner in both modes, register clock slew, slew, capacitance and fanout at
@@ -258,12 +226,12 @@ Open, with the best figures (none fails a check of the sign-off):
 - The specification's limits give the scan ports a budget in shift alone. The
   project adds its own func budget of half the chain clock's period.
 - Release 1.1 takes and then drops an item held on the setup link at the
-  first edge of `rst_n`. Commit eeeccc5 mends it, and run clean-15 signs
-  off the mended design at d3c1a2d (After release 1.1, above); no release
-  run, no hand-off views and no run from an empty build folder exist for it
-  yet.
-- The path from `rst_n` to `setup_ready` is the design's worst at SS
-  (+8.3 ps), with four inverting stages of about 11 ps each between two
+  first edge of `rst_n`, and its accept decision reads the credit count one
+  edge late, which stalls some mixes under 256 bits an item. Both are
+  mended in the RTL (Since release 1.1, above). The design with both mends
+  has no finished layout, no release run and no hand-off views yet.
+- The path from `rst_n` to `setup_ready` was the design's worst at SS on
+  clean-15 (+8.3 ps), with four inverting stages of about 11 ps each between two
   port budgets that leave 65.2 ps.
 - The threshold ECO's own session read -1,122.4 ps of setup after its
   swaps on clean-11, which its new extraction and sign-off did not repeat;
