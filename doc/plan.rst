@@ -154,16 +154,17 @@ next item needs three and four entries are left for waiting words.
 
 The write link takes one word a cycle, two in each accept interval. A
 three-word item therefore leaves one word waiting, an item of one word drains
-one and an item of no word drains two. The accepts stay at one item every two
-cycles in these cases:
+one and an item of no word drains two. Only an item that is not last can
+write no word, since a last item always flushes its bin's partial word. The
+accepts stay at one item every two cycles in these cases:
 
 - Items of up to two words, in any order and for any length of run.
 - A three-word item, when an item of at most one word comes before the next
   three-word item.
 - Two three-word items in a row, when two items of at most one word, or one
   item of no word, come before the next three-word item.
-- Three or four three-word items in a row, when the next two items are not
-  last and write no word, and five in a row when the next three are so.
+- Three or four three-word items in a row, when the next two items write no
+  word, and five in a row when the next three write no word.
 
 In other mixes the count decides. A burst of three or more three-word items
 followed only by last items loses one accept slot, because their reservations

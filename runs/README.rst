@@ -660,3 +660,13 @@ page named in the last column.
      - routing, drc, lvs pass
      - 10,426 (sign-off)
      - Routing, hold ECO
+   * - rate-1
+     - f9a904c and fa47388's pc_control (bench, scratch phases)
+     - RTL: accept intervals of 12 groups of three-word, one-word and no-word items; the groups in the Plan's cases run at 2.000, the others as the cycle model says
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Accept rate
