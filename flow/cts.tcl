@@ -664,7 +664,7 @@ foreach inst [dict values $tree_cells] {
 puts "cts: $marked clock tree cells kept from repair"
 
 # Repair setup
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) \
+repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) \
   -max_passes $::env(REPAIR_MAX_PASSES) -verbose
 
 # Hold the SLVT share to its limit

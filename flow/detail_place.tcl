@@ -137,7 +137,10 @@ repair_design
 
 # Repair setup on the estimated wires
 # Cells may swap to SLVT here; the share is counted against its 35% limit.
-repair_timing -setup -verbose
+# Pin swaps are skipped in every setup repair, because a swap of the ready
+# gate's inputs disconnects the do-not-touch rst_n net and stops the stage
+# (ODB-0372).
+repair_timing -setup -skip_pin_swap -verbose
 
 # Legalize
 detailed_placement

@@ -370,7 +370,7 @@ puts [format "eco: %s (%d registers) launches at %.1f ps and captures at %.1f ps
 refresh_parasitics
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 report_slack "after slew repair, estimated"
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) \
+repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) \
   -max_passes $::env(REPAIR_MAX_PASSES) -verbose
 report_slack "after setup repair, estimated"
 

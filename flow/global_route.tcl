@@ -44,7 +44,7 @@ foreach corner {slow fast} {
 # repair here moved clock nets and made hold worse than before the repair.
 set_dont_use [get_lib_cells $::env(SLVT_CELLS)]
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) \
+repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) \
   -max_passes $::env(REPAIR_MAX_PASSES) -verbose
 
 # Legalize and route the nets that moved
