@@ -52,6 +52,21 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -pad_left $::env(PLACE_PADDING) -pad_right $::env(PLACE_PADDING)
 
+# Move the reset's root buffer beside the rst_n pin
+# The port net is do-not-touch, so the parent drives all of its wire. The
+# placer pulls the root buffer toward its loads near the middle of the die,
+# which left 45 fF and 178 ps on that net.
+set block [ord::get_db_block]
+set reset_x [[[$block findBTerm rst_n] getBBox] xMin]
+set gate_y [lindex [[$block findInst $::env(READY_GATE)] getLocation] 1]
+foreach iterm [[$block findNet rst_n] getITerms] {
+  set inst [$iterm getInst]
+  if {[$inst getName] ne $::env(READY_GATE)} {
+    puts "rst_n's root buffer [$inst getName] moves from [$inst getLocation] beside the pin"
+    $inst setLocation [expr {$reset_x + 400}] $gate_y
+  }
+}
+
 # Report
 estimate_parasitics -placement
 report_design_area
