@@ -73,10 +73,16 @@ module pc_control (
   // Raise the offer ahead of an accept edge when the next item's words fit.
   // Compare the count that this edge loads, not the one it replaces, since
   // the older count still holds the word leaving now and the reservation
-  // that the offset stage gives back now.
-  logic fits;
+  // that the offset stage gives back now. The offer is loaded high only at
+  // edges where it is low, so no item is taken there, and the count leaves
+  // accept out to keep setup_valid off this path.
+  logic [4:0] settled;
+  logic [4:0] settled_less_one;
+  logic       fits;
 
-  assign fits = word_taken ? (kept_less_one <= 5'd13) : (kept <= 5'd13);
+  assign settled          = committed - (stage[6] ? {3'd0, released} : 5'd0);
+  assign settled_less_one = settled - 5'd1;
+  assign fits = word_taken ? (settled_less_one <= 5'd13) : (settled <= 5'd13);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -89,6 +95,7 @@ module pc_control (
   always @(posedge clk) begin
     if (rst_n) begin
       assert (committed <= 5'd16);
+      assert (phase || !offer);
       assert (!(accept && stage[0]));
     end
   end
