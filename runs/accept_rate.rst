@@ -22,8 +22,15 @@ Fix
 Commit 52d09c6 loads the offer from the count that the same edge loads into
 ``committed`` (``word_taken ? kept_less_one : kept``, compared with 13 on
 each side of the select, so that ``wr_ready`` still meets the select last).
-The credit assertion (``committed <= 16``) holds in every bench run.
-``committed`` is read nowhere else. The bench's ``lengths`` run (commit
+That count holds the accept term, which put ``setup_valid`` through the adder
+and the compare into ``control.offer``: -0.8 ps at SS on the trial route after
+detailed placement (``3_place_paths.rpt`` of the trial in Routing, section
+Clean-16), 375 ps into the setup link's budget. Commit ba27e9c leaves the
+accept term out. The offer is loaded high only at edges where the offer
+register is low, so no item is taken at those edges, and the two counts are
+equal wherever the offer can rise. An RTL assertion (``phase || !offer``)
+holds that invariant in every bench run, as the credit assertion
+(``committed <= 16``) does. ``committed`` is read nowhere else. The bench's ``lengths`` run (commit
 e6f039f) now sends 40 of the groups above and fails unless every accept is
 two edges after the one before:
 

@@ -317,85 +317,8 @@ clone of the same commit redoes no stage, and a change to one stage's
 setting redoes that stage and those after it. `make -n` cannot tell which
 records would change and lists every stage after a record.
 
-Run clean-1 is a `make final` on a clean clone of commit 307fe3c (synthesis
-to 6_final, 03:30 to 06:10, with the same figures as route-3's 6_final), then
-the same clone brought to the ECO commits and `make signoff` from there. It
-was stopped in the second ECO's route, and no verdict came of it (runs/Routing,
-section Clean build).
-
-Run clean-2 is `make signoff` on a clean clone of commit df0dd59 (empty build
-folder), started at 09:40. Commit fe62e06 (two message numbers of the ECO
-route) reached the clone during synthesis, and commits c7607b1 and 28f51b5
-(the ECO route) once 6_final was built, when `make signoff` was started
-again from there; no stage up to 6_final reads the files that they change, so
-its stages are those of commit 28f51b5. Its first ECO took 6,783 s, most of
-it in the whole route; its second ECO stopped at the repeater step with
-RSZ-3006 on a clock net, and `make signoff` ended with status 2 after
-6,941 s. Its 6_final and its first ECO were judged by the whole sign-off run
-on their own (runs clean-2-6final and clean-2-eco). The repeater step now
-leaves clock nets alone (commit ad26b8a); run by hand on clean-2's 7_eco it
-passes that step. CI passed on commit dab636e in 998 s.
-
-Run clean-3, the final run of release 1.0, is `make signoff` in clean-2's
-clone, whose build folder kept clean-2's stages up to 6_final: between
-commit 28f51b5 and bc3dd77 only the ECO scripts, flow/route.mk and records
-changed, so make took those stages as built and ran the ECOs and the
-sign-off. It was started at commit bb21de8 at 15:50; its first ECO's route
-stopped with DRT-1231 in the incremental mode after 48 minutes and then
-routed every net on the kept guides, and once 7_eco was written `make
-signoff` was stopped and started again at commit bc3dd77, which routes
-every net from the start, so that the second ECO and the sign-off ran as
-that commit has them. From the restart it took 7,449 s (second ECO 6,303 s)
-and ended with status 2, since the sign-off run failed; every project check
-passed. Its figures are in runs/signoff.csv.
-
-Run clean-4 is `make signoff` on a clean clone of commit 28f46b1, started
-at 21:56, whose build folder was filled beforehand with run place-split-1's
-synthesis, macro views and stages up to 6_final, their file times set in
-their own order after the clone's: no input of those stages changed between
-the commit that they were made at and 28f46b1 but `flow/config.mk`, whose
-changes are ECO settings. Make ran the two ECOs (5,762 s and 6,349 s), the
-GDS, the sign-off run and the project's checks, and ended with status 0
-after 13,243 s; the sign-off run's verdict is `SIGNOFF OPEN` (slack open on
-its pending row). It is not a run from an empty build folder; none has run
-since clean-2.
-
-Run clean-5 is `make signoff` in the same clone brought to commit 1e344a9,
-which adds the threshold ECO and makes it the final stage: make took the
-stages up to 8_eco as built, ran 9_eco (290 s), its GDS, the sign-off run
-and the project's checks, and ended with status 0 after 1,414 s; the
-sign-off run's verdict is `SIGNOFF OPEN` (slack open on its pending row).
-
-Run clean-6 is `make signoff` on a clean clone of commit a0c1e02 with an
-empty build folder, started at 07:27: 1 h 32 min to 6_final, then the
-routed ECO. Its whole route left one marker, and the loop of that commit
-began the same whole route again, which repeated the first pass for pass
-and was stopped. Commit a890e68 routes the nets at the markers in the
-incremental mode; that attempt was run by hand as the new loop runs it
-(1,538 s, no marker). `make signoff` in the same folder at a890e68,
-f63e8da and 8ec6db0 then redid the threshold ECO alone each time, as the
-stage records showed, and ended at 8ec6db0 with status 0 and `SIGNOFF OPEN`
-(electrical open on its pending row). Its stage times are in runs/Routing,
-section Clean-6.
-
-Run clean-7 is `make signoff` on a clean clone of commit 873d610 with an
-empty build folder, whose flow is clean-6's as it ended. It repeated
-clean-6 bit for bit up to 6_final and was stopped in the routed ECO; it was not finished, since the ECO's route
-changed.
-
-Run clean-8 is `make signoff` on a clean clone of commit 3c39f23 with an
-empty build folder, one make command from start to verdict: 9,889 s, status
-2, since the sign-off run failed on clocks; every project check passed
-(runs/Routing, section Clean-8). Its stages up to the ECO's
-placement are bit for bit clean-6's, and its routed ECO routes in the
-router's incremental mode (1,906 s, no marker), where clean-6's took a
-whole route of 3,665 s and a second attempt of 1,538 s.
-
-Run clean-9, the run of release 1.1, is `make signoff` on a clean clone of
-commit 681d26f with an empty build folder, one make command from start to
-verdict: 9,391 s, status 0, `SIGNOFF PASS`; every project check passed
-(Release 1.1; runs/Routing, section Clean-9). Its stages are bit for bit
-clean-8's up to 6_final and trial eco-clock-1's after it.
+Each run that decided something has a row in runs/README.rst and a record
+in runs/, with its commit, its stage times and what it left open.
 
 ## Hand-off
 
