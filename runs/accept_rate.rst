@@ -45,7 +45,8 @@ Groups
 
 Each group below was repeated 40 times in one phase of a scratch copy of the
 bench (``+test=rates``, not committed), with ``wr_ready`` high and the items
-queued ahead, on the RTL of commit f9a904c and on fa47388's ``pc_control``.
+queued ahead, on the RTL of commits f9a904c and ba27e9c, which gave the same
+figures, and on fa47388's ``pc_control``.
 "Three-word" is a 485-bit last item to a bin holding 33 bits. "One-word" is a
 200-bit last item and "no word" a 33-bit item that is not last, both to an
 empty bin. The words that each phase wrote matched the kinds in every group.
@@ -60,7 +61,7 @@ designs.
    * - Group
      - Items
      - fa47388 (mean, largest)
-     - f9a904c (mean, largest)
+     - f9a904c, ba27e9c (mean, largest)
    * - 1 three-word, 1 no word
      - 80
      - 2.000, 2
