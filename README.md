@@ -22,8 +22,9 @@ The RTL has two mends since release 1.1.
   the port budgets (937.2 ps less 28 ps of uncertainty, 469 ps in, 375 ps
   out), and `rst_n` stands two pins from `setup_ready`. The layout builds
   the gate as four inverting stages, with an inverter at each port and a
-  NOR2 between them, in the hold ECO (9_eco), and the reset's root buffer
-  sits beside the pin.
+  NOR2 between them, in the hold ECO (9_eco). The reset's root buffer is
+  fixed beside the pin before global placement, and placement builds the
+  reset's tree from there.
 - The offer compares the credit count that the edge before the accept
   loads, so that the decision sees the three unresolved items that the
   queue is sized for (Plan, Output queue; Design review, row 3). The
@@ -260,9 +261,10 @@ It runs the model's self-test, `signoff run signoff/plane_compressor.toml
 --only lock,design,bench,coverage,mutants`, synthesis with the withdrawn-shape check,
 the flow through placement with `signoff run --early` on the placed database
 and the floorplan check, and the floorplan check's own bad cases. `.ci/run`
-calls it. It passed in 2,067 s on a clean clone of commit d3c1a2d (the
-hold ECO and the reset gate's model) with an empty HOME; the commits after
-it change records and documents only.
+calls it. It passed in 2,685 s on a clean clone of commit 284623a (the
+credit mend and the reset's root buffer fixed beside its pin) with an empty
+HOME, beside a `make signoff` run; the commits after it change records and
+documents only.
 
 ## Full build and sign-off
 
