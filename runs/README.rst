@@ -670,3 +670,73 @@ page named in the last column.
      - n/a
      - n/a
      - Accept rate
+   * - clean-16 (f9a904c)
+     - f9a904c (empty build folder)
+     - make signoff with the credit mend: detailed placement's repair stopped with ODB-0372 on a pin swap at the ready gate
+     - not read
+     - not read
+     - not read
+     - n/a
+     - not run
+     - not read
+     - Routing, Clean-16
+   * - clean-16 (ee34e20)
+     - ee34e20 (empty build folder)
+     - pin swaps skipped: detailed placement -54.7 ps on rst_n paths (root buffer in the middle of the die, 178 ps on the port net); stopped in the tree stage
+     - -54.7
+     - not read
+     - not read
+     - n/a
+     - not run
+     - not read
+     - Routing, Clean-16
+   * - place-root-1
+     - ee34e20 with the root buffer moved after global placement (trial on f9a904c's synthesis)
+     - detailed placement +0.7 ps; trial route -0.8 ps from setup_valid into control.offer
+     - -0.8 (trial route)
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - Routing, Clean-16
+   * - clean-16 (ba27e9c)
+     - ba27e9c (empty build folder)
+     - offer without the accept term, root buffer moved after placement: detailed placement -123.5 ps, tree stage repair -194.0 ps, all on rst_n; stopped
+     - -194.0 (tree stage)
+     - -15,349.8 (start-point TNS)
+     - not read
+     - n/a
+     - not run
+     - not read
+     - Routing, Clean-16
+   * - root-fixed-1
+     - ba27e9c synthesis, root buffer fixed at the pin before global placement (trial, 4 threads)
+     - detailed placement's repair stalled at -229.0 ps; stopped
+     - -229.0
+     - not read
+     - not read
+     - n/a
+     - not run
+     - not read
+     - Routing, Clean-16
+   * - root-fixed-2
+     - ba27e9c synthesis, root fixed and synthesis's 15 reset buffers removed (trial, 4 threads)
+     - detailed placement +0.1 ps after repair; trial route -2.6 ps (counters), no overflow
+     - -2.6 (trial route)
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - Routing, Clean-16
+   * - clean-16
+     - 284623a (empty build folder)
+     - make signoff with the credit mend, the reset's root buffer fixed at its pin and synthesis's reset buffers removed: tree stage -36.5 ps, global route -60.6 ps after repair (slew on one estimated wire), no overflow; 4,875 markers after the detailed route's second pass when the session stopped
+     - -60.6 (global route)
+     - -473.5
+     - -75.7 (FF, before the routed ECO)
+     - 0
+     - not run
+     - not read
+     - Routing, Clean-16

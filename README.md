@@ -35,10 +35,12 @@ The RTL has two mends since release 1.1.
 The last layout signed off is commit d3c1a2d's (run clean-15, `SIGNOFF
 PASS`; runs/signoff.csv), which has the first mend and not the second, and
 whose stages up to 8_eco were built at earlier commits. The design with
-both mends (from commit 52d09c6) is laid out by run clean-16, `make signoff`
-on a clean clone with an empty build folder, which had not ended when this
-was written. No release is tagged after 1.1, and the hand-off views are
-release 1.1's, with the old pin order.
+both mends (from commit 52d09c6) has no finished layout yet. Run clean-16,
+`make signoff` on a clean clone of commit 284623a with an empty build
+folder, reached the detailed route with no global-route overflow and -60.6
+ps of setup after the global route's repair, and was stopped in the detailed
+route's third pass (runs/Routing, section Clean-16). No release is tagged
+after 1.1, and the hand-off views are release 1.1's, with the old pin order.
 
 ## Release 1.1
 
