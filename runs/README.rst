@@ -732,7 +732,7 @@ page named in the last column.
      - Routing, Clean-16
    * - clean-16
      - 284623a (empty build folder)
-     - make signoff with the credit mend, the reset's root buffer fixed at its pin and synthesis's reset buffers removed: tree stage -36.5 ps, global route -60.6 ps after repair (slew on one estimated wire), no overflow; 4,875 markers after the detailed route's second pass when the session stopped
+     - make signoff with the credit mend, the reset's root buffer fixed at its pin and synthesis's reset buffers removed: tree stage -36.5 ps, global route -60.6 ps after repair (slew on one estimated wire), no overflow; stopped in the detailed route's third pass (4,875 markers after the second)
      - -60.6 (global route)
      - -473.5
      - -75.7 (FF, before the routed ECO)
