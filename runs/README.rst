@@ -731,11 +731,11 @@ page named in the last column.
      - not read
      - Routing, Clean-16
    * - clean-16
-     - 284623a (empty build folder)
-     - make signoff with the credit mend, the reset's root buffer fixed at its pin and synthesis's reset buffers removed: tree stage -36.5 ps, global route -60.6 ps after repair (slew on one estimated wire), no overflow; stopped in the detailed route's third pass (4,875 markers after the second)
-     - -60.6 (global route)
-     - -473.5
-     - -75.7 (FF, before the routed ECO)
+     - 284623a (empty build folder), restarted at 437c72d (records only) from the detailed route
+     - make signoff with the credit mend, the reset's root buffer fixed at its pin and synthesis's reset buffers removed: tree stage -36.5 ps, global route -60.6 ps after repair (slew on one estimated wire), no overflow; first start stopped in the detailed route's third pass; the restart routed with 0 markers and reads -54.8 ps at 6_final (the same wire)
+     - -54.8 (6_final)
+     - -388.0
+     - -52.3 (FF, before the routed ECO)
      - 0
      - not run
      - not read
