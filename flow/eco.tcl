@@ -884,7 +884,31 @@ foreach box $free_boxes {
   puts $handle $box
 }
 close $handle
-global_route -end_incremental -congestion_report_file $reports/7_eco_congestion_eco.rpt
+# The incremental route may leave gcell edges over capacity: on clean-16's
+# 6_final, the ECO's 3,198 cells (about the 3,300 of clean-11 and clean-15,
+# which left none) made the router stop with GRT-0116 and write no report.
+# It now goes on and writes the congested edges to the report, and the
+# detailed route settles them by detours: the ECO's route must end with no
+# marker (flow/eco_finish.tcl), and sign-off's routing check judges the
+# final layout. The count and the sum of the overflow are printed, or that
+# the router wrote no report.
+file delete -force $reports/7_eco_congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_eco_congestion_eco.rpt
+set congested 0
+set overflow 0
+if {[file exists $reports/7_eco_congestion_eco.rpt]} {
+  set handle [open $reports/7_eco_congestion_eco.rpt]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {overflow:([0-9]+)} $line -> amount]} {
+      incr congested
+      incr overflow $amount
+    }
+  }
+  close $handle
+  puts "eco: incremental global route left $congested congested gcell edges, $overflow tracks over capacity in all"
+} else {
+  puts "eco: incremental global route wrote no congestion report"
+}
 set unguided 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
