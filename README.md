@@ -33,14 +33,20 @@ The RTL has two mends since release 1.1.
   taken at exactly two edges between accepts.
 
 The last layout signed off is commit d3c1a2d's (run clean-15, `SIGNOFF
-PASS`; runs/signoff.csv), which has the first mend and not the second, and
-whose stages up to 8_eco were built at earlier commits. The design with
-both mends (from commit 52d09c6) has no finished layout yet. Run clean-16,
-`make signoff` on a clean clone of commit 284623a with an empty build
-folder, reached the detailed route with no global-route overflow and -60.6
-ps of setup after the global route's repair, and was stopped in the detailed
-route's third pass (runs/Routing, section Clean-16). No release is tagged
-after 1.1, and the hand-off views are release 1.1's, with the old pin order.
+PASS`), which has the first mend and not the second. The design with both
+mends was laid out by run clean-16: `make signoff` from an empty build
+folder at 284623a, restarted in the same folder at 437c72d (records only)
+from the detailed route and at 1411e13 from the routed ECO, after that
+ECO's incremental global route stopped on congestion (runs/Routing,
+section Clean-16). Its verdict is **`SIGNOFF FAIL` on clocks alone**: one
+register clock pin, `merger.tail_history[0][310]_reg/CLK`, at 75.8 ps of
+slew at TT against 60, in both modes. Every other class passes (27 passed;
+setup +8.0 ps at SS and hold +6.4 ps at FF on the flow's extraction), and
+every project check passes (`build/signoff_summary.txt`). Its figures are
+in runs/signoff.csv and the open item in signoff/pending. No release is
+tagged after 1.1: `signoff run --release`, `make handoff` and the tag wait
+for a passing layout, and the hand-off views are release 1.1's, with the
+old pin order.
 
 ## Release 1.1
 
