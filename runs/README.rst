@@ -732,11 +732,11 @@ page named in the last column.
      - Routing, Clean-16
    * - clean-16
      - 284623a (empty build folder), restarted at 437c72d (records only) from the detailed route
-     - make signoff with the credit mend, the reset's root buffer fixed at its pin and synthesis's reset buffers removed: tree stage -36.5 ps, global route -60.6 ps after repair (slew on one estimated wire), no overflow; first start stopped in the detailed route's third pass; the restart routed with 0 markers and reads -54.8 ps at 6_final (the same wire)
-     - -54.8 (6_final)
-     - -388.0
-     - -52.3 (FF, before the routed ECO)
+     - make signoff with the credit mend, the reset's root buffer fixed at its pin and synthesis's reset buffers removed: tree stage -36.5 ps, global route -60.6 ps after repair (slew on one estimated wire), no overflow; first start stopped in the detailed route's third pass; the restart routed with 0 markers and reads -54.8 ps at 6_final (the same wire); the routed ECO, restarted at 1411e13 after GRT-0116, routed to 0 markers; SIGNOFF FAIL on clocks alone (one register clock pin at 75.8 ps at TT)
+     - +8.0 (9_eco)
+     - 0.0
+     - +6.4 (FF, 9_eco)
      - 0
-     - not run
+     - pass
      - not read
      - Routing, Clean-16
